@@ -47,9 +47,7 @@ package ttr_pkg;
   } walk_t;
 
   function automatic logic [8:0] rotl9(input logic [8:0] value, input int places);
-    logic [17:0] doubled;
-    doubled = {value, value} << places;
-    return doubled[17:9];
+    return (value << places) | (value >> (9 - places));
   endfunction
 
   // way 0 hash: XOR of the 9-bit chunks
