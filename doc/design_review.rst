@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: packet sequences, resets at awkward moments, area and pin counts,
+and the timing and power budgets. Each fault below was shown with its failing
+case. The plan and the specification were fixed as the table says, and the
+last column names the test or run that covers the case. Rows P1 to P5 came
+from a second reading of the plan, and rows D1 to D3 were found while the
+specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Class-copy reads four cycles apart: packet P's second read meets packet
+       P+2's first read on the same single-port copies.
+     - serious
+     - Reads in cycles 13 and 14, packet ends at least two cycles apart, and
+       a class access takes one packet slot.
+     - bench runs ``one_beat`` and ``tables`` (full rate, eight options,
+       class writes in traffic); assertion in ``ttr_class_lookup``
+   * - R2
+     - With every gate closed, the first beat after idle is accepted into
+       registers that get no clock edge.
+     - serious
+     - ``s_tready`` is registered from ``s_tvalid``, and the input gate opens
+       with it, so the first beat waits one cycle.
+     - bench run ``idle_start``
+   * - R3
+     - Gate enables counted only packets, so the sweep and a table write in a
+       traffic gap got no clock.
+     - serious
+     - Each enable ORs its packet term with the sweep, table access,
+       register write and counter terms.
+     - bench run ``tables`` (lookups before any insert, insert in a gap then
+       a hit); gate-level runs from random memory contents
+   * - R4
+     - A core reset during an outstanding AHB access hangs HREADYOUT or lets a
+       late acknowledge complete the next access.
+     - serious
+     - The fabric side sees ``core_ready`` fall, ends the access with ERROR
+       and lowers the request. Core accesses get ERROR until the sweep is
+       done.
+     - bench run ``core_reset_access``
+   * - R5
+     - A fabric reset while the core waits for a table slot writes a cleared
+       or mixed payload.
+     - serious
+     - The core copies the payload on the request's rising edge and drops an
+       operation not yet issued when the request falls.
+     - bench run ``fabric_reset`` (reset in each cycle of a class and a
+       tunnel write at full rate, table read back)
+   * - R6
+     - A 64-byte frame after a long Geneve packet carries the earlier
+       packet's bytes in its unused lanes and hits its tunnel.
+     - serious
+     - Bytes at and past the TUSER length read as zero, and header fields past
+       the length give TRUNC.
+     - bench run ``malformed``
+   * - R7
+     - Wide M6 or M7 power straps cannot fit between reserved tracks (0.304
+       um needed, 0.288 um free).
+     - serious
+     - Wide straps on M5 and M8, supply pins on M8, single-track supply wires
+       only on ordinary M6 and M7 tracks.
+     - rule report of shapes on reserved tracks, DRC, static IR drop
+   * - R8
+     - The eastern class macros had only 3.3 um in front of their pins.
+     - serious
+     - Each pair is mirrored to face a shared channel of about 10 um.
+     - ``flow/check_floorplan.tcl`` (orientation, channel width); global
+       route overflow
+   * - R9
+     - Key, result and a valid bit needed 257 bits per entry.
+     - minor
+     - The valid bit is key bit 155, set in every lookup key.
+     - bench runs ``tables`` (lookup after the sweep, entry with all result
+       bits set)
+   * - R10
+     - A zero-length key option took the next option's header as metadata.
+     - minor
+     - Metadata is zero when the key option has no data.
+     - bench run ``tables`` (two packets of one tunnel, zero-length key
+       option, different following options)
+   * - R11
+     - The cell-area estimate was 27% low.
+     - minor
+     - The outline is derived from the first synthesis.
+     - ``doc/floorplan.rst``, ``runs/``
+   * - R12
+     - Chains could not be balanced across the two domains.
+     - minor
+     - 15 balanced core chains and one shorter fabric chain.
+     - ``flow/check_floorplan.tcl``
+   * - P1
+     - A one-beat packet accepted right after a two-beat packet ends one
+       cycle after it, and both packets read the same class copies in one
+       cycle.
+     - serious
+     - Every packet takes a two-cycle input slot. A one-beat packet's cycle 0
+       is the ``s_tready``-low cycle after its beat, so its latency is 25.
+     - bench run ``one_beat``; assertion in ``ttr_class_lookup``
+   * - P2
+     - The other domain's reset, asserted asynchronously into running logic,
+       can switch part of a state machine and leave a malformed response.
+     - serious
+     - Neither domain uses the other's reset. The fabric side sees
+       ``core_ready`` through an ordinary two-stage synchronizer, and the
+       core side sees only the request level.
+     - bench runs ``core_reset_access`` and ``reset_min``; ``crossings``
+       check of sign-off
+   * - P3
+     - Root gates closed during reset, so gated registers kept old VTEP
+       entries and counters through a core reset.
+     - serious
+     - The gate wrapper holds its enable on while the reset is asserted, and
+       the minimum reset length covers the enable flop and a gated edge.
+     - bench run ``core_reset`` (VTEP entry cleared by a reset of an idle
+       block)
+   * - P4
+     - A fabric reset clears the payload while the core copies it, giving a
+       write with some bits cleared.
+     - serious
+     - The payload registers, DATA0-DATA7 and TABLE_INDEX are not reset by
+       the fabric reset; only the request and the slave state are.
+     - bench run ``fabric_reset``
+   * - P5
+     - After a core reset in mid-packet, the leftover second beat is taken as
+       a one-beat packet with undefined TUSER.
+     - serious
+     - ``s_tuser[56]`` marks the first beat of every packet. After a core
+       reset, and whenever a first beat is expected, beats without it are
+       dropped and counted.
+     - bench run ``core_reset``
+   * - D1
+     - A request left high across a core reset would be taken as new by the
+       core once it leaves reset.
+     - serious
+     - The register that holds the previous request resets to 1.
+     - bench runs ``core_reset_access`` and ``reset_min``
+   * - D2
+     - The usual AHB-Lite rule of HREADYOUT high in reset lets a master
+       complete a transfer into a slave that is reset alone.
+     - minor
+     - ``ahb_hreadyout`` is low while the fabric logic is in reset.
+     - bench run ``fabric_reset``
+   * - D3
+     - A beat marked as a first beat where a second beat is expected had no
+       defined outcome.
+     - minor
+     - The pending packet ends with FRAME and the marked beat is dropped and
+       counted.
+     - bench run ``malformed``
