@@ -1,0 +1,100 @@
+// Descriptor queue. The head register drives desc_valid and desc_data
+// directly and counts as one of the 16 entries, with 15 more entries of
+// storage behind it. A descriptor goes straight into an empty head, so
+// desc_valid rises the cycle after the descriptor arrives.
+module ttr_desc_fifo (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+
+  input  logic in_valid,
+  input  logic in_valid_ahead,
+  input  logic [127:0] in_data,
+
+  output logic desc_valid,
+  input  logic desc_ready,
+  output logic [127:0] desc_data,
+  output logic desc_pop
+);
+
+  localparam int STORAGE_DEPTH = 15;
+  localparam logic [3:0] LAST_ENTRY = 4'(STORAGE_DEPTH - 1);
+
+  logic gated_clk;
+  logic head_valid;
+  logic [3:0] stored_count;
+  logic [3:0] write_pointer;
+  logic [3:0] read_pointer;
+  logic storage_empty;
+
+  assign storage_empty = stored_count == 4'd0;
+
+  // section clock gate
+  ttr_clock_gate u_clock_gate (
+    .clk(clk),
+    .rst(rst),
+    .enable_next(in_valid_ahead | in_valid | ~storage_empty),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // head and storage moves
+  logic head_free;
+  logic head_from_storage;
+  logic head_from_input;
+  logic storage_write;
+
+  assign desc_valid = head_valid & ~rst;
+  assign desc_pop = desc_valid & desc_ready;
+  assign head_free = ~head_valid | desc_pop;
+  assign head_from_storage = head_free & ~storage_empty;
+  assign head_from_input = head_free & storage_empty & in_valid;
+  assign storage_write = in_valid & ~head_from_input;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      stored_count <= 4'd0;
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
+    end else begin
+      if (head_free) begin
+        head_valid <= ~storage_empty | in_valid;
+      end
+      stored_count <= stored_count + {3'd0, storage_write} - {3'd0, head_from_storage};
+      if (storage_write) begin
+        write_pointer <= (write_pointer == LAST_ENTRY) ? 4'd0 : write_pointer + 4'd1;
+      end
+      if (head_from_storage) begin
+        read_pointer <= (read_pointer == LAST_ENTRY) ? 4'd0 : read_pointer + 4'd1;
+      end
+    end
+  end
+
+  // data
+  logic [STORAGE_DEPTH-1:0][127:0] storage;
+  logic [127:0] head_data;
+
+  always_ff @(posedge gated_clk) begin
+    for (int i = 0; i < STORAGE_DEPTH; i++) begin
+      if (storage_write && write_pointer == 4'(i)) begin
+        storage[i] <= in_data;
+      end
+    end
+    if (head_from_storage) begin
+      head_data <= storage[read_pointer];
+    end else if (head_from_input) begin
+      head_data <= in_data;
+    end
+  end
+
+  assign desc_data = head_data;
+
+  // The front's credit count keeps the queue from overfilling.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(storage_write && stored_count == 4'(STORAGE_DEPTH)));
+    end
+  end
+
+endmodule
