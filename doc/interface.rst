@@ -290,7 +290,7 @@ priority.
      - the key is not found
 
 The option walk starts at offset 8 from *g* and ends at *e* = 8 + 4·OptLen.
-It steps through at most ``WALK_DEPTH`` options (8 in this design). For an
+It steps through at most ``WALK_DEPTH`` options (4 in this design). For an
 option at offset *o* with size *s*, it fails when *o* + *s* > *e* (the length
 chain overruns Opt Len), when *g* + *o* + *s* > 128 (the option runs past
 byte 127), or when *g* + *o* + *s* > length. It ends when *o* = *e*. If
@@ -376,9 +376,9 @@ Descriptor
        90:88, the rest zero. Otherwise zero.
 
 ``desc_data`` holds steady while ``desc_valid`` is high and ``desc_ready`` is
-low. With ``desc_ready`` high and the queue empty, ``desc_valid`` rises 24
+low. With ``desc_ready`` high and the queue empty, ``desc_valid`` rises 20
 cycles after the cycle in which a two-beat packet's last beat is accepted, and
-25 cycles after a one-beat packet's beat. The limit is 26. The block accepts
+21 cycles after a one-beat packet's beat. The limit is 26. The block accepts
 one packet every two cycles (531 Mpps) for as long as ``desc_ready`` stays
 high.
 

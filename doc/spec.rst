@@ -47,35 +47,37 @@ stage's result is visible in its register.
    * - 4-5
      - ``ttr_shifter``
      - shift the Geneve header and options to word zero of a 768-bit window
-   * - 6-13
+   * - 6-9
      - ``ttr_walker``
-     - one option per stage (``WALK_DEPTH`` = 8): option header and first data
+     - one option per stage (``WALK_DEPTH`` = 4): option header and first data
        word, offset plus 1 + length, option checks
-   * - 14-16
+   * - 10-12
      - ``ttr_class_lookup``
-     - options 0-3 read the four 256x32 copies at the end of cycle 13 and
-       options 4-7 at the end of cycle 14, one option per copy; class and type
-       compared, unknown critical options found, key option chosen
-   * - 17-19
+     - options 0-3 read the four 256x32 copies at the end of cycle 9, one
+       option per copy; class and type compared, unknown critical options
+       found, key option chosen
+   * - 13-15
      - ``ttr_key_builder``
      - metadata, 192-bit key, both 9-bit hashes
-   * - 20-22
+   * - 16-18
      - ``ttr_tunnel_table``
      - read one bank per way, compare each half next to its macros, combine
-   * - 23
+   * - 19
      - ``ttr_result``
      - pick the hit, build the descriptor, counter events
-   * - 24
+   * - 20
      - ``ttr_desc_fifo``
      - queue head and ``desc_valid``
 
-The latency is 24 cycles for a two-beat packet and 25 for a one-beat packet,
+The latency is 20 cycles for a two-beat packet and 21 for a one-beat packet,
 against the limit of 26. A stage added for timing must come out of that
 margin or be paid for elsewhere, and this table is kept current.
 
-Because packet ends are at least two cycles apart, a packet reads the class
-copies in its cycles 13 and 14 and the next packet in 15 and 16, so a copy is
-never asked for two reads in one cycle. An assertion in ``ttr_class_lookup``
+The class lookup has room for two read cycles, so that options 4-7 of a
+deeper walk read the copies in the cycle after options 0-3. At depth 4 the
+second cycle stays empty. Because packet ends are at least two cycles apart,
+the read cycles of two packets never meet, so a copy is never asked for two
+reads in one cycle. An assertion in ``ttr_class_lookup``
 checks this in every simulation.
 
 Flow control
@@ -105,9 +107,11 @@ result through. Options that lie past byte 127 cannot be seen, so such a list
 goes to exception, as does a list longer than ``WALK_DEPTH``. The exact rules
 and their priority are in the interface document.
 
-``WALK_DEPTH`` is 8, the planned depth. The depth moves the size most (each
-stage carries the window), and four to eight is accepted. The cell counts at
-the first synthesis are recorded in ``runs/``.
+``WALK_DEPTH`` is 4. The depth moves the size most, because each stage
+carries the window, and four to eight is accepted. The first synthesis gave
+75,006 cells at depth 8 and 60,850 at depth 4 (``runs/01-walk-depth.rst``),
+so depth 4 comes nearest to the planned 50,000 cells. Packets with more than
+four options go to exception, and the packet rate is unchanged.
 
 Memories
 --------

@@ -1,8 +1,10 @@
 // Option class lookup. Every walked option of a packet to be looked up reads
 // its row in one of four identical class table copies: options 0-3 at the edge
-// that ends cycle 13 and options 4-7 one edge later, so a packet keeps all four
-// copies busy for two cycles. We compare the stored class and type, flag an
-// unknown critical option and pick the first key option for the key builder.
+// that ends the walker's result cycle and options 4 and up one edge later, so a
+// packet keeps the copies for two cycles. With WALK_DEPTH at 4 the second edge
+// has no reads, but the stages stay as they are. We compare the stored class
+// and type, flag an unknown critical option and pick the first key option for
+// the key builder.
 module ttr_class_lookup
   import ttr_pkg::*;
 (
@@ -41,6 +43,7 @@ module ttr_class_lookup
 );
 
   localparam int COPIES = 4;
+  localparam int LATE_OPTIONS = WALK_DEPTH - COPIES;
 
   logic gated_clk;
 
@@ -111,15 +114,15 @@ module ttr_class_lookup
     end
   end
 
-  // Option fields are copied out of the struct before they are indexed
-  // with a loop variable, which Icarus does not accept on struct members.
-  logic [WALK_DEPTH-1:0] walk_opt_valid;
-  logic [WALK_DEPTH-1:0][15:0] walk_opt_class;
-  logic [WALK_DEPTH-1:0][7:0] walk_opt_type;
+  // The early option fields are copied out of the struct before they are
+  // indexed with a loop variable, which Icarus does not accept on struct members.
+  logic [COPIES-1:0] walk_opt_valid;
+  logic [COPIES-1:0][15:0] walk_opt_class;
+  logic [COPIES-1:0][7:0] walk_opt_type;
 
-  assign walk_opt_valid = walk.opt_valid;
-  assign walk_opt_class = walk.opt_class;
-  assign walk_opt_type = walk.opt_type;
+  assign walk_opt_valid = walk.opt_valid[COPIES-1:0];
+  assign walk_opt_class = walk.opt_class[COPIES-1:0];
+  assign walk_opt_type = walk.opt_type[COPIES-1:0];
 
   // stage visible in cycle 14
   logic [31:0] handle_c14;
@@ -170,12 +173,23 @@ module ttr_class_lookup
   assign copy_we = sweep_q | access_write;
   assign copy_wdata = sweep_q ? 32'd0 : tbl_wdata;
 
+  for (genvar i = 0; i < COPIES; i++) begin : g_copy_read
+    assign low_read[i] = walk_valid & walk_lookup & walk_opt_valid[i];
+    assign low_row[i] = class_index(walk_opt_class[i], walk_opt_type[i]);
+
+    // A copy without a late option keeps its early address, so the address
+    // select below folds away.
+    if (i < LATE_OPTIONS) begin : g_late
+      assign high_read[i] = valid_c14 & lookup_c14 & opt_valid_c14[COPIES + i];
+      assign high_row[i] = class_index(opt_class_c14[COPIES + i], opt_type_c14[COPIES + i]);
+    end else begin : g_early_only
+      assign high_read[i] = 1'b0;
+      assign high_row[i] = low_row[i];
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < COPIES; i++) begin
-      low_read[i] = walk_valid & walk_lookup & walk_opt_valid[i];
-      high_read[i] = valid_c14 & lookup_c14 & opt_valid_c14[i + COPIES];
-      low_row[i] = class_index(walk_opt_class[i], walk_opt_type[i]);
-      high_row[i] = class_index(opt_class_c14[i + COPIES], opt_type_c14[i + COPIES]);
       copy_ce[i] = low_read[i] | high_read[i] | access | sweep_q;
       if (sweep_q) begin
         copy_addr[i] = sweep_row_q;
@@ -233,8 +247,8 @@ module ttr_class_lookup
   logic [25:0] entry;
   logic [COPIES-1:0] low_known;
   logic [COPIES-1:0] low_key;
-  logic [COPIES-1:0] high_known;
-  logic [COPIES-1:0] high_key;
+  logic [WALK_DEPTH-1:0] option_known;
+  logic [WALK_DEPTH-1:0] option_key;
 
   // stage visible in cycle 15
   logic [31:0] handle_c15;
@@ -248,8 +262,6 @@ module ttr_class_lookup
   logic lookup_c15;
   logic [WALK_DEPTH-1:0] opt_valid_c15;
   logic [WALK_DEPTH-1:0] critical_c15;
-  logic [COPIES-1:0][15:0] high_class_c15;
-  logic [COPIES-1:0][7:0] high_type_c15;
   logic [WALK_DEPTH-1:0] has_data_c15;
   logic [WALK_DEPTH-1:0][31:0] opt_data_c15;
   logic [COPIES-1:0] low_known_c15;
@@ -261,9 +273,6 @@ module ttr_class_lookup
       low_known[i] = lookup_c14 & opt_valid_c14[i] & entry[24]
                    & (entry[23:0] == {opt_type_c14[i], opt_class_c14[i]});
       low_key[i] = entry[25];
-      high_known[i] = lookup_c15 & opt_valid_c15[i + COPIES] & entry[24]
-                    & (entry[23:0] == {high_type_c15[i], high_class_c15[i]});
-      high_key[i] = entry[25];
     end
   end
 
@@ -285,14 +294,39 @@ module ttr_class_lookup
     lookup_c15 <= lookup_c14;
     opt_valid_c15 <= opt_valid_c14;
     critical_c15 <= critical_type;
-    for (int i = 0; i < COPIES; i++) begin
-      high_class_c15[i] <= opt_class_c14[i + COPIES];
-      high_type_c15[i] <= opt_type_c14[i + COPIES];
-    end
     has_data_c15 <= has_data_c14;
     opt_data_c15 <= opt_data_c14;
     low_known_c15 <= low_known;
     low_key_c15 <= low_key;
+  end
+
+  // late options, read and compared one cycle after the early ones
+  if (WALK_DEPTH > COPIES) begin : g_late
+    logic [LATE_OPTIONS-1:0][15:0] class_c15;
+    logic [LATE_OPTIONS-1:0][7:0] type_c15;
+    logic [25:0] late_entry;
+    logic [LATE_OPTIONS-1:0] late_known;
+    logic [LATE_OPTIONS-1:0] late_key;
+
+    always_ff @(posedge gated_clk) begin
+      class_c15 <= opt_class_c14[WALK_DEPTH-1:COPIES];
+      type_c15 <= opt_type_c14[WALK_DEPTH-1:COPIES];
+    end
+
+    always_comb begin
+      for (int i = 0; i < LATE_OPTIONS; i++) begin
+        late_entry = 26'(copy_rdata[i]);
+        late_known[i] = lookup_c15 & opt_valid_c15[COPIES + i] & late_entry[24]
+                      & (late_entry[23:0] == {type_c15[i], class_c15[i]});
+        late_key[i] = late_entry[25];
+      end
+    end
+
+    assign option_known = {late_known, low_known_c15};
+    assign option_key = {late_key, low_key_c15};
+  end else begin : g_early_only
+    assign option_known = low_known_c15;
+    assign option_key = low_key_c15;
   end
 
   // stage visible in cycle 16
@@ -326,8 +360,8 @@ module ttr_class_lookup
     critical_c16 <= critical_c15;
     has_data_c16 <= has_data_c15;
     opt_data_c16 <= opt_data_c15;
-    known_c16 <= {high_known, low_known_c15};
-    key_c16 <= {high_key, low_key_c15};
+    known_c16 <= option_known;
+    key_c16 <= option_key;
   end
 
   // critical check and key option

@@ -1,7 +1,7 @@
 // Shared types, codes and hash functions
 package ttr_pkg;
 
-  localparam int WALK_DEPTH = 8;
+  localparam int WALK_DEPTH = 4;
 
   // descriptor kinds
   localparam logic [1:0] KIND_HIT = 2'd0;
