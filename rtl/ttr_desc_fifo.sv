@@ -1,7 +1,8 @@
 // Descriptor queue. The head register drives desc_valid and desc_data
 // directly and counts as one of the 16 entries, with 15 more entries of
 // storage behind it. A descriptor goes straight into an empty head, so
-// desc_valid rises the cycle after the descriptor arrives.
+// desc_valid rises the cycle after the descriptor arrives. One that arrives
+// while the head is being taken waits one cycle in the storage.
 module ttr_desc_fifo (
   input  logic clk,
   input  logic rst,
@@ -48,7 +49,10 @@ module ttr_desc_fifo (
   assign desc_pop = desc_valid & desc_ready;
   assign head_free = ~head_valid | desc_pop;
   assign head_from_storage = head_free & ~storage_empty;
-  assign head_from_input = head_free & storage_empty & in_valid;
+  // A descriptor goes straight to the head only when the head is already
+  // empty, never on a pop in the same cycle, so that desc_ready steers only
+  // the head and the read side and never the write enables of the storage.
+  assign head_from_input = ~head_valid & storage_empty & in_valid;
   assign storage_write = in_valid & ~head_from_input;
 
   always_ff @(posedge clk) begin
@@ -59,7 +63,7 @@ module ttr_desc_fifo (
       read_pointer <= 4'd0;
     end else begin
       if (head_free) begin
-        head_valid <= ~storage_empty | in_valid;
+        head_valid <= ~storage_empty | head_from_input;
       end
       stored_count <= stored_count + {3'd0, storage_write} - {3'd0, head_from_storage};
       if (storage_write) begin
