@@ -54,6 +54,7 @@
     "top": "ttr_tb",
     "files": [
       "tb/ttr_model.sv",
+      "tb/ttr_packets.sv",
       "tb/ttr_tb.sv"
     ],
     "inc": [],
@@ -61,7 +62,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=2",
+      "+test=malformed +seed=3",
+      "+test=tables +seed=4",
+      "+test=idle_start +seed=5",
+      "+test=one_beat +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=fabric_reset +seed=8",
+      "+test=reset_min +seed=9",
+      "+test=core_reset_access +seed=10",
+      "+test=ahb +seed=11",
+      "+test=tables +seed=12"
     ]
   },
   "spec": "doc/spec.rst",
