@@ -447,7 +447,7 @@ package ttr_packet_pkg;
       spare = budget - key_size - 4 * (count - (key_size > 0 ? 1 : 0));
       key_position = key_size > 0 ? rng.below(count) : -1;
       for (int i = 0; i < count; i++) begin
-        words = rng.below(3);
+        words = rng.chance(20) ? rng.below(spare / 4 + 1) : rng.below(3);
         while (4 * words > spare)
           words--;
         spare -= 4 * words;

@@ -965,6 +965,7 @@ module ttr_tb;
   int toggle_key_option;
   tunnel_flow toggle_first;
   tunnel_flow toggle_later;
+  int over_depth_sent;
 
   // tunnel entry written back and forth between two keys of one slot
   tunnel_flow pair_old;
@@ -1116,19 +1117,21 @@ module ttr_tb;
     traffic.send_bytes(builder.bytes, traffic.frame_length(builder, one_beat), one_beat, gap);
   endfunction
 
-  // the workload mix
+  // the workload mix, with an option list one longer than the walk now and then
   function automatic void send_mixed(int one_beat_percent, int gap);
     tunnel_flow flow = flows[rng.below(flows.size())];
     bit one_beat = !flow.ipv6 && rng.chance(one_beat_percent);
-    packet_builder builder = traffic.flow_builder(flow, one_beat, one_beat ? 3 : rng.between(0, 8));
+    int count = rng.chance(8) ? WALK_DEPTH + 1 : rng.between(0, WALK_DEPTH);
+    packet_builder builder = traffic.flow_builder(flow, one_beat, one_beat ? 3 : count);
     if (rng.chance(10))
       traffic.mutate(builder, rng.below(8));
     builder.build();
     traffic.send_bytes(builder.bytes, traffic.frame_length(builder, one_beat), one_beat, gap);
   endfunction
 
-  // eight options: the toggled option twice, then an always-key option
-  function automatic void send_toggle_packet(int gap);
+  // A full walk with the toggled option twice, then an always-key option. With over_depth set, one
+  // neutral option more goes in front, so the walk must fail whatever the toggled row holds.
+  function automatic void send_toggle_packet(int gap, bit over_depth);
     packet_builder builder = new(rng);
     geneve_option option;
     int first;
@@ -1139,10 +1142,12 @@ module ttr_tb;
     builder.vni = toggle_first.vni;
     builder.udp_port = traffic.geneve_port;
     builder.tags = rng.below(3);
-    first = rng.below(4);
-    second = rng.between(first + 1, 6);
-    last = rng.between(second + 1, 7);
-    for (int i = 0; i < 8; i++) begin
+    first = rng.below(WALK_DEPTH - 2);
+    second = rng.between(first + 1, WALK_DEPTH - 2);
+    last = rng.between(second + 1, WALK_DEPTH - 1);
+    if (over_depth)
+      builder.add_option(traffic.neutral_option(0));
+    for (int i = 0; i < WALK_DEPTH; i++) begin
       if (i == first || i == second) begin
         option = new(traffic.toggle_class, traffic.toggle_type, 1);
         option.data.push_back(i == first ? toggle_first.metadata : rng.word());
@@ -1155,6 +1160,10 @@ module ttr_tb;
       builder.add_option(option);
     end
     builder.build();
+    if (over_depth) begin
+      intend(builder.bytes, 200, 0, KIND_EXCEPTION, CAUSE_OPTIONS, "toggled option past the walk depth");
+      over_depth_sent++;
+    end
     traffic.send_bytes(builder.bytes, traffic.frame_length(builder, 1'b0), 1'b0, gap);
   endfunction
 
@@ -1163,9 +1172,9 @@ module ttr_tb;
     send_flow(choice[rng.below(4)], rng.chance(30), 2, gap);
   endfunction
 
-  function automatic void send_eight(int gap);
+  function automatic void send_full_walk(int gap);
     tunnel_flow flow = flows[rng.below(flows.size())];
-    send_flow(flow, 1'b0, 8, gap);
+    send_flow(flow, 1'b0, WALK_DEPTH, gap);
   endfunction
 
   // background traffic while the test process works the bus
@@ -1180,9 +1189,9 @@ module ttr_tb;
     while (feeder_on) begin
       if (traffic.beats.size() < 16) begin
         case (feeder_style)
-          STYLE_TOGGLE: if (rng.chance(70)) send_toggle_packet(0); else send_eight(0);
+          STYLE_TOGGLE: if (rng.chance(70)) send_toggle_packet(0, rng.chance(10)); else send_full_walk(0);
           STYLE_PAIR: if (rng.chance(60)) send_pair_packet(0); else send_mixed(40, 0);
-          STYLE_BOTH: if (rng.chance(50)) send_toggle_packet(0); else send_pair_packet(0);
+          STYLE_BOTH: if (rng.chance(50)) send_toggle_packet(0, rng.chance(10)); else send_pair_packet(0);
           default: send_mixed(40, 0);
         endcase
       end else begin
@@ -1226,6 +1235,9 @@ module ttr_tb;
     intend(builder.bytes, length, one_beat, kind, cause, what);
     traffic.send_bytes(builder.bytes, length, one_beat, rng.below(3));
   endfunction
+
+  // first option byte of a case packet, which has no tags and g = 42
+  localparam int CASE_OPTIONS = 50;
 
   // checks shared by the tests
   task automatic check_slots_exact(longint runs_before, longint cycles_before, int accesses);
@@ -1276,6 +1288,8 @@ module ttr_tb;
     if (way1_hits == 0 || model.counts[COUNT_MISS] == 0 || model.counts[COUNT_NON_TUNNEL] == 0 ||
         model.counts[COUNT_EXCEPTION] == 0 || model.counts[COUNT_DUAL_HIT] == 0)
       fail("the workload lacked way-1 hits, misses, non-tunnel packets, exceptions or dual hits");
+    if (model.counts[COUNT_EXC_FRAME + int'(CAUSE_OPTIONS) - 1] == 0)
+      fail("no workload packet carried more options than the walk takes");
     $display("FIGURE mpps %0.2f", mpps);
     $display("FIGURE latency_cycles %0d", latency_max);
     $display("FIGURE load_start_ns %0.1f", load_start);
@@ -1343,6 +1357,8 @@ module ttr_tb;
     int l3;
     int l4;
     int g;
+    int neutral_words;
+    int key_words [7] = '{1, 2, 3, 4, 8, 15, 16};
     logic [7:0] next_headers [10] = '{8'd0, 8'd43, 8'd44, 8'd51, 8'd60, 8'd135, 8'd139, 8'd140, 8'd253, 8'd254};
     int short_lengths [10] = '{0, 1, 5, 13, 14, 20, 33, 34, 41, 49};
 
@@ -1362,14 +1378,22 @@ module ttr_tb;
     plain.destination = traffic.vtep_address[0];
     install_anywhere(plain);
 
-    // a hit whose key option lies in the second beat, then its first 64 bytes alone
+    // A full walk whose key option lies in the second beat, then its first 64 bytes alone. The
+    // neutral options are made as long as byte 127 allows, up to two words.
+    neutral_words = 2;
+    while (neutral_words > 0 && CASE_OPTIONS + (WALK_DEPTH - 1) * (4 + 4 * neutral_words) + 8 > 128)
+      neutral_words--;
     builder = traffic.case_builder(flow);
-    for (int i = 0; i < 4; i++)
-      builder.add_option(traffic.neutral_option(2));
+    builder.options.delete();
+    for (int i = 0; i < WALK_DEPTH - 1; i++)
+      builder.add_option(traffic.neutral_option(neutral_words));
     option = traffic.known_option(flow.key_option, 1);
     option.data.push_back(flow.metadata);
     builder.add_option(option);
     send_case(builder, 300, 0, KIND_HIT, CAUSE_NONE, "long hit");
+    if (builder.header_length - 8 < 64)
+      fail($sformatf("bench: the key option of the long hit starts at byte %0d, in the first beat",
+                     builder.header_length - 8));
     intend(builder.bytes, 64, 1, KIND_EXCEPTION, CAUSE_OPTIONS, "64-byte frame after a hit");
     traffic.send_bytes(builder.bytes, 64, 1, 0);
     intend(builder.bytes, 60, 1, KIND_EXCEPTION, CAUSE_OPTIONS, "60-byte frame after a hit");
@@ -1377,6 +1401,10 @@ module ttr_tb;
     traffic.send_bytes(builder.bytes, 300, 0, 0);
     intend(builder.bytes, 49, 1, KIND_EXCEPTION, CAUSE_TRUNC, "49-byte frame after a hit");
     traffic.send_bytes(builder.bytes, 49, 1, 0);
+
+    // the same walk behind one more option, so the key option lies past the depth
+    builder.options.push_front(traffic.neutral_option(0));
+    send_case(builder, 300, 0, KIND_EXCEPTION, CAUSE_OPTIONS, "long hit one option past the depth");
 
     // a hit with no options, then cut below its Geneve header
     builder = traffic.case_builder(plain);
@@ -1540,13 +1568,15 @@ module ttr_tb;
     builder.add_option(traffic.neutral_option(1));
     send_case(builder, 57, 1, KIND_EXCEPTION, CAUSE_OPTIONS, "option past the length");
     builder = traffic.case_builder(plain);
-    for (int i = 0; i < 9; i++)
+    for (int i = 0; i < WALK_DEPTH + 1; i++)
       builder.add_option(traffic.neutral_option(0));
-    send_case(builder, 200, 0, KIND_EXCEPTION, CAUSE_OPTIONS, "nine options");
+    send_case(builder, 200, 0, KIND_EXCEPTION, CAUSE_OPTIONS, "one option past the depth");
     builder = traffic.case_builder(plain);
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < WALK_DEPTH; i++)
       builder.add_option(traffic.neutral_option(i % 3));
-    send_case(builder, 200, 0, KIND_HIT, CAUSE_NONE, "eight options");
+    send_case(builder, 200, 0, KIND_HIT, CAUSE_NONE, "options to the full depth");
+    builder.opt_len = builder.options_size() / 4 + 1;
+    send_case(builder, 200, 0, KIND_EXCEPTION, CAUSE_OPTIONS, "full depth with a word of Opt Len left");
     builder = traffic.case_builder(plain);
     builder.tags = 2;
     builder.add_option(traffic.neutral_option(0));
@@ -1563,10 +1593,32 @@ module ttr_tb;
     builder.add_option(traffic.unknown_option(1'b1, 1));
     send_case(builder, 200, 0, KIND_EXCEPTION, CAUSE_CRITICAL, "unknown critical first");
     builder = traffic.case_builder(plain);
-    for (int i = 0; i < 7; i++)
+    for (int i = 0; i < WALK_DEPTH - 1; i++)
       builder.add_option(traffic.neutral_option(0));
     builder.add_option(traffic.unknown_option(1'b1, 0));
-    send_case(builder, 200, 0, KIND_EXCEPTION, CAUSE_CRITICAL, "unknown critical eighth");
+    send_case(builder, 200, 0, KIND_EXCEPTION, CAUSE_CRITICAL, "unknown critical last of the depth");
+    builder.options.push_front(traffic.neutral_option(0));
+    send_case(builder, 200, 0, KIND_EXCEPTION, CAUSE_OPTIONS, "unknown critical past the depth");
+
+    // The key option at each walk position, with data lengths that set each bit of the length
+    // field. Neutral options fill the walk up to the depth where byte 127 allows.
+    for (int position = 0; position < WALK_DEPTH; position++)
+      foreach (key_words[k]) begin
+        if (CASE_OPTIONS + 4 * position + 4 + 4 * key_words[k] > 128)
+          continue;
+        builder = traffic.case_builder(flow);
+        builder.options.delete();
+        for (int i = 0; i < position; i++)
+          builder.add_option(traffic.neutral_option(0));
+        option = traffic.known_option(flow.key_option, key_words[k]);
+        option.data.push_back(flow.metadata);
+        builder.add_option(option);
+        while (builder.options.size() < WALK_DEPTH && CASE_OPTIONS + builder.options_size() + 4 <= 128)
+          builder.add_option(traffic.neutral_option(0));
+        send_case(builder, 300, 0, KIND_HIT, CAUSE_NONE,
+                  $sformatf("key option %0d of %0d with %0d data words", position + 1, builder.options.size(),
+                            key_words[k]));
+      end
     builder = traffic.case_builder(plain);
     option = new(traffic.known[0].option_class ^ 16'h0101, traffic.known[0].option_type, 0);
     builder.add_option(option);
@@ -1705,7 +1757,7 @@ module ttr_tb;
     expect_result(pair_old.result, "the first key of the rewritten slot");
     expect_result(pair_new.result, "the second key of the rewritten slot");
 
-    // class writes at full rate with eight-option packets
+    // class writes at full rate with full-walk packets
     setup_toggle();
     idle_core(20);
     feeder_style = STYLE_TOGGLE;
@@ -1732,6 +1784,8 @@ module ttr_tb;
     drain();
     expect_result(toggle_first.result, "the toggled option as key");
     expect_result(toggle_later.result, "the toggled option as plain");
+    if (over_depth_sent == 0)
+      fail("no toggle packet carried more options than the walk takes");
 
     // VTEP and CONFIG writes in traffic
     old_address = traffic.vtep_address[7];
@@ -1805,7 +1859,7 @@ module ttr_tb;
     // idle cycles between the beats of a packet
     for (int i = 0; i < 6; i++) begin
       flow = flows[rng.below(flows.size())];
-      send_flow(flow, 1'b0, 5, i % 2 == 0 ? 0 : 3);
+      send_flow(flow, 1'b0, WALK_DEPTH, i % 2 == 0 ? 0 : 3);
       beat = traffic.beats.pop_back();
       beat.gap = 1 + i;
       traffic.beats.push_back(beat);
@@ -1838,9 +1892,10 @@ module ttr_tb;
     builder.vni = flow.vni;
     builder.udp_port = traffic.geneve_port;
     if (pick < 15) begin
-      // Opt Len for eight options that the length cuts
-      for (int i = 0; i < 8; i++)
+      // a full walk whose last option the length cuts
+      for (int i = 0; i < WALK_DEPTH - 1; i++)
         builder.add_option(i == 0 && rng.chance(50) ? traffic.unknown_option(1'b1, 0) : traffic.neutral_option(0));
+      builder.add_option(traffic.neutral_option(3));
       builder.build();
       traffic.send_bytes(builder.bytes, 64, 1, 0);
       return;
@@ -1884,11 +1939,16 @@ module ttr_tb;
     for (int i = 0; i < 160; i++) begin
       pattern = rng.below(5);
       case (pattern)
-        0: begin send_eight(0); send_short(short_flows[rng.below(16)]); sent += 2; end
-        1: begin send_eight(0); send_short(short_flows[rng.below(16)]); send_short(short_flows[rng.below(16)]); sent += 3; end
-        2: begin send_eight(0); send_eight(0); send_short(short_flows[rng.below(16)]); sent += 3; end
+        0: begin send_full_walk(0); send_short(short_flows[rng.below(16)]); sent += 2; end
+        1: begin
+          send_full_walk(0);
+          send_short(short_flows[rng.below(16)]);
+          send_short(short_flows[rng.below(16)]);
+          sent += 3;
+        end
+        2: begin send_full_walk(0); send_full_walk(0); send_short(short_flows[rng.below(16)]); sent += 3; end
         3: begin send_short(short_flows[rng.below(16)]); send_short(short_flows[rng.below(16)]); sent += 2; end
-        default: begin send_short(short_flows[rng.below(16)]); send_eight(0); sent += 2; end
+        default: begin send_short(short_flows[rng.below(16)]); send_full_walk(0); sent += 2; end
       endcase
     end
     drain();
@@ -1998,6 +2058,26 @@ module ttr_tb;
       send_mixed(40, 0);
     drain();
     check_counters();
+
+    // Both reset pins act directly with test_mode high. The fabric release has no two-cycle
+    // delay then, so that check is off.
+    test_mode = 1'b1;
+    core_reset_pulse(RESET_MIN_NS);
+    wait_ready();
+    reg_check(ADDR_CONFIG);
+    check_vteps();
+    fabric_release_aligned = 0;
+    @(negedge fabric_clk);
+    fabric_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    fabric_rst_n = 1'b1;
+    repeat (2)
+      @(negedge fabric_clk);
+    reg_check(ADDR_ID);
+    reg_check(ADDR_STATUS);
+    normal_operation();
+    check_counters();
+    test_mode = 1'b0;
   endtask
 
   // fabric reset
@@ -2130,6 +2210,8 @@ module ttr_tb;
     drain();
     expect_result(toggle_first.result, "the toggled option as key");
     expect_result(toggle_later.result, "the toggled option as plain");
+    if (over_depth_sent == 0)
+      fail("no toggle packet carried more options than the walk takes");
     expect_result(pair_old.result, "the first key of the rewritten slot");
     expect_result(pair_new.result, "the second key of the rewritten slot");
     if (slot_cycles > 2 * class_access_total)
@@ -2640,6 +2722,7 @@ module ttr_tb;
     feeder_on = 0;
     feeder_style = STYLE_MIX;
     toggle_row = 0;
+    over_depth_sent = 0;
     pair_slot = 0;
     for (int way = 0; way < 2; way++)
       for (int i = 0; i < 512; i++)
