@@ -1,0 +1,376 @@
+Rivanna-TTR floorplan and power grid
+====================================
+
+The block is a flat ASAP7 layout of about 60,000 cells and twelve SRAM
+macros. Data flows from west to east, and the regions follow it. The stream
+enters on the west edge, the TLV walker sits next, the class and tunnel
+tables occupy the eastern half against the north and south edges, and the
+descriptors leave on the east edge. The AHB-Lite slave sits under its pins
+on the north edge, and the clock root with the section gates sits in the
+middle of the core.
+
+``flow/floorplan.tcl`` computes the outline from the netlist on every run,
+so the figures below change with the RTL. They are those of the netlist with
+15,733 scan flops.
+
+Outline
+-------
+
+The core is sized for 46% utilization, counted as standard-cell area of the
+scan netlist plus macro area over the core area, at a width to height ratio
+of 1.4. Flops are swapped to SDFHx1 before the cells are counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - quantity
+     - value
+     - derivation
+   * - standard-cell area
+     - 9,904 um2
+     - summed from the scan netlist
+   * - macro area
+     - 12,640 um2
+     - 8 x 1404.5 (256x128) and 4 x 351.1 (256x32)
+   * - core area
+     - 49,009 um2
+     - (9,904 + 12,640) / 0.46
+   * - core width
+     - 261.792 um
+     - sqrt(49,009 x 1.4), rounded to 0.432 um
+   * - core height
+     - 187.110 um
+     - area / width, rounded to the 0.27 um row
+   * - die
+     - 279.072 x 204.390 um
+     - core plus 8.64 um on every side
+
+A width step of 0.432 um holds whole sites (0.054 um) and whole M2 to M5
+pitches. The margin of 8.64 um is the least common multiple of the row
+height and of every track pitch from M2 to M8, so the core corner has the
+same phase on every grid as the die origin. That margin holds the signal
+pins and leaves room to reach them.
+
+Regions and macros
+------------------
+
+Region edges were planned on a 267 um wide core and are scaled by the core
+width, here by 261.792 / 267 = 0.980.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - planned x (um)
+     - scaled x (um)
+     - contents
+   * - 0 to 70
+     - 0 to 68.6
+     - input capture, outer parser, byte shifter
+   * - 70 to 125
+     - 68.6 to 122.6
+     - TLV walker, with the AHB slave and fabric logic under the north edge
+   * - 125 to 152
+     - 122.6 to 149.0
+     - class macros, key builder and hashes in the open middle
+   * - 152 to 252
+     - 149.0 to 247.1
+     - tunnel table, way 0 north and way 1 south
+   * - 252 to the east edge
+     - 247.1 to 261.8
+     - result select, descriptor FIFO, credit logic
+
+All macro pins are on the west edge of the macro (M4). In each pair the west
+macro is mirrored about the y axis, so both macros face the channel between
+them. The north row is also flipped in y, which puts the clock and control
+pins (at the top of an unflipped macro) toward the middle of the core. A
+west-aligned macro starts on the first site at or after its region edge, and
+an east-aligned one ends on the last site before it, so back-to-back
+neighbours never overlap. The y origin keeps the macro pins on M4 tracks,
+which for a flipped macro lies 0.024 um off the 0.048 um grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - macro (``u_back``)
+     - orient
+     - x (um)
+     - y (um)
+     - pins face
+   * - ``u_class_lookup.u_class_sram0``
+     - R180
+     - 122.580
+     - 145.080
+     - east
+   * - ``u_class_lookup.u_class_sram1``
+     - MX
+     - 140.670
+     - 145.080
+     - west
+   * - ``u_class_lookup.u_class_sram2``
+     - MY
+     - 122.580
+     - 0
+     - east
+   * - ``u_class_lookup.u_class_sram3``
+     - R0
+     - 140.670
+     - 0
+     - west
+   * - ``u_tunnel_table.u_way0_bank0_low``
+     - R180
+     - 149.040
+     - 103.080
+     - east
+   * - ``u_tunnel_table.u_way0_bank1_low``
+     - MX
+     - 181.332
+     - 103.080
+     - west
+   * - ``u_tunnel_table.u_way0_bank0_high``
+     - R180
+     - 198.072
+     - 103.080
+     - east
+   * - ``u_tunnel_table.u_way0_bank1_high``
+     - MX
+     - 230.364
+     - 103.080
+     - west
+   * - ``u_tunnel_table.u_way1_*``
+     - MY, R0
+     - as way 0
+     - 0
+     - as way 0
+
+Coordinates are the lower-left corner from the core corner. The tunnel
+region is split in two halves. The low halves fill the west half and the
+high halves the east half, and ``bank1_low`` meets ``bank0_high`` back to
+back in the middle. This gives these channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - channel
+     - width (um)
+     - derivation
+   * - class pair
+     - 9.7
+     - 26.5 scaled region less 2 x 8.36
+   * - tunnel low halves, tunnel high halves
+     - 15.6
+     - half of 98.0 less 2 x 16.72
+   * - between the two ways
+     - 19.1
+     - 187.11 less 2 x 84
+   * - east of the tunnel table
+     - 14.7
+     - 261.79 less 247.08
+
+Each macro has a 2 um halo, and the rows are cut 2 um around every macro, so
+no cell lands in the halo. Taps (``TAPCELL_ASAP7_75t_R``, also the end cap)
+are placed at the platform's 25 um distance. The macros sit flush with the
+north and south core edges, so no short row is left above or below them. The
+floorplan script prints any row piece narrower than four taps, and none is
+left at present.
+
+Pins
+----
+
+Pins are on M4 on the west and east edges and on M5 on the north and south
+edges. No track on those layers is reserved. Each group is spread evenly
+over its stretch of edge and snapped to the layer's tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - pins
+     - edge
+     - stretch
+   * - ``s_*``
+     - west
+     - the whole core height, ``s_tdata[255:0]``, then control and
+       ``s_tuser``, then ``s_tdata[511:256]`` from south to north
+   * - ``desc_*``
+     - east
+     - the whole core height
+   * - ``ahb_*``
+     - north
+     - x = 68.6 to 120.6 um, over the AHB slave
+   * - ``core_clk``, ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``
+     - north
+     - 1.15 um apart around the middle of the core width
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - south
+     - one sixteenth of the width per chain, chain 0 at the west
+   * - ``test_mode``, ``scan_en``
+     - south
+     - around the middle
+
+Reserved tracks
+---------------
+
+Every fifth M6 and M7 track carries no shape of any net. The tracks come from
+the platform's ``make_tracks.tcl`` (0.064 um pitch, first track at 0.016 um),
+and the reserved ones are those with index 4, 9, 14 and so on, counted from
+the die origin. In core coordinates they lie at 0.272 um plus multiples of
+0.32 um in both directions. ``flow/rules.tcl`` turns each one into a routing
+obstruction of track width across the die at the floorplan, so the placer's
+routing estimate, the grid and the router all see them. That is 638 M6 and
+872 M7 obstructions for this outline.
+
+The gap between two reserved tracks is 0.32 - 0.032 = 0.288 um. The narrowest
+wide wire (0.16 um) needs 0.072 um of space on both sides, 0.304 um in all, so
+a supply shape on M6 or M7 can only be a single-track wire of 0.032 um.
+
+Power grid
+----------
+
+The supply enters on wide M8 straps, which are the block's VDD and VSS pins.
+The chip's grid lands on them along their length. From M8 the current goes
+down through single-track M7 and M6 wires to wide M5 straps, and from there
+to the M1 and M2 rails of the rows. Over the macros the same M5 straps cross
+the macros' own M4 supply stripes (every 0.768 um) and connect to them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 22 40
+
+   * - layer
+     - shape
+     - pitch per net
+     - placement
+   * - M1, M2
+     - 0.018 um rails
+     - 0.54 um
+     - on every row edge
+   * - M5
+     - 0.216 um straps
+     - 5.76 um
+     - VDD at 2.70 um, VSS 2.88 um further
+   * - M6
+     - 5 wires of 0.032 um
+     - 32.0 um
+     - under each M8 strap, one wire per 0.32 um
+   * - M7
+     - 1 wire of 0.032 um
+     - 5.76 um
+     - over each M5 strap, at 2.704 um
+   * - M8
+     - 1.6 um straps, block pins
+     - 32.0 um
+     - VDD centred at 8.8 um, VSS 16 um further
+
+Offsets are stripe centres from the core corner. The M5 width is one of the
+widths in the kit's M5 width table and an odd multiple of the minimum width,
+as the deck requires. Every pitch is a multiple of 0.32 um, so a wire that starts on
+an ordinary M6 or M7 track stays on ordinary tracks across the whole core.
+pdngen will not put a supply wire on a track next to a reserved one, which
+leaves the middle track of each four, and one wire per period also keeps the
+V6 cuts 0.32 um apart against the deck's 45 nm spacing. The M6-M7 and M7-M8
+connections use a cut pitch of 0.08 um (V7 needs 0.077 um).
+
+The kit has no via rule for a 0.216 um M5 strap under a 0.032 um M6 wire, and
+pdngen refuses VIA56 there because it checks the M5 enclosure inside the
+crossing. ``flow/pdn.tcl`` therefore places two VIA56 cuts, 0.096 um apart,
+at every M5 and M6 crossing of one net, which leaves 0.048 um of M5 beside
+each cut. ``check_power_grid`` then finds every shape of VDD and VSS
+connected.
+
+The grid is sized for a current density of 2.5 uA/um2 at 0.70 V, which is
+86 mW over the core. Placed power with default activity and ideal clocks
+came to 19 mW at the slow corner and 41 mW at the fast one, without the
+macros, and the macros add 8 x 1.8 + 4 x 0.7 = 17.2 mW. A 256x128 macro
+draws 1.8 mW / 0.7 V / 1404 um2 = 1.8 uA/um2, below the design density. The
+drop budget is 2.5% of 0.70 V, 17.5 mV per rail. Sheet resistances come from
+the platform's ``setRC.tcl`` (ohm per um times the minimum width), and via
+resistances from the same file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - part
+     - derivation
+     - drop (mV)
+   * - M2 rail between M5 straps
+     - 0.675 uA/um (2.5 uA/um2 x 0.27 um) x 46.2 ohm/um x 5.76\ :sup:`2` / 8
+     - 0.13
+   * - M2 to M5 via stack
+     - 3.9 uA per stack x 46.2 ohm (V2, V3, V4)
+     - 0.18
+   * - M5 strap between M8 straps
+     - 14.4 uA/um x 2.14 ohm/um x 32\ :sup:`2` / 8
+     - 3.95
+   * - M8 to M5 at a crossing
+     - 0.46 mA x 3.2 ohm (20 V7, 5 V6 and 10 V5 cuts)
+     - 1.49
+   * - total
+     -
+     - 5.8 (0.83%)
+
+The grid therefore holds the budget up to about three times the design
+current. The M8 straps carry no drop here because they are fed over their
+whole length. Fed from their ends only they would drop far too much (0.21
+ohm/um over 262 um), so the chip's grid must meet them along their length.
+
+Scan chains
+-----------
+
+``flow/scan.tcl`` swaps every DFFHQN for SDFHx1 at the floorplan, except the
+reset synchronizer flops, and ties SI to the flop's own QN until the chains
+are stitched. After global placement it traces each flop's clock pin back
+through the root gates to its clock port, and splits the core-domain flops
+by x into 15 bands of equal count. Each band is one chain, walked row by row
+from south to north and back and forth in x. The fabric-domain flops form
+chain 15. A synchronizer's first stage (``meta_q``) is moved off either end
+of a chain. The chain report is ``reports/place/scan_chains.rpt``.
+
+Checks
+------
+
+``flow/check_floorplan.tcl`` reads ``4_place.odb`` (and ``2_floorplan.odb``
+for the utilization) and fails with one line for each broken rule. It holds
+the block to these rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - rule
+     - limit
+   * - utilization at the floorplan
+     - 46% within 1 point
+   * - core aspect
+     - 1.4 within 2%
+   * - macros
+     - planned edge within one site, row, orientation, pins facing the
+       channel, fixed, on the manufacturing grid
+   * - halos
+     - 2 um on every side, with no row and no cell inside
+   * - pins
+     - on their planned edge, on M2 to M7, clocks and resets within 5 um of
+       the middle
+   * - scan
+     - 16 chains from ``scan_in`` to ``scan_out``, core chains within 10% of
+       each other, one domain each (chain 15 fabric), no synchronizer first
+       stage at an end, every scan flop chained, SE from ``scan_en``
+   * - padding
+     - one free site on both sides of every pin-dense cell
+   * - reserved tracks
+     - an obstruction over the core on each, and no supply, via, pin or cell
+       shape on any
+   * - supply pins and routing
+     - VDD and VSS pins on M8, routing layers M2 to M7
+
+Pin-dense cells are the scan flops, the full adders, any 4:1 mux and every
+gate with five or more signal inputs, found in the libraries at run time.
+With ``CHECK_DAMAGE=1`` the check first flips ``u_way0_bank1_low``, cuts one
+core chain and draws a VDD wire on a reserved M7 track in memory, and it must
+then fail on each of them::
+
+    CHECK_DAMAGE=1 make ci-floorplan-check
