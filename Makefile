@@ -131,7 +131,7 @@ ci:
 	test $$failed -eq 0
 
 ci-bench:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
+	$(SIGNOFF) --only lock,design,bench,coverage --out build/signoff/ci-bench
 
 ci-mutants:
 	$(SIGNOFF) --only mutants --out build/signoff/ci-mutants

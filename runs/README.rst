@@ -1,0 +1,61 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner (SS,
+0.63 V, 100 C) with 5% derates and the specification's uncertainty, from the
+flow's own reports. Placed figures use estimated parasitics and ideal clocks
+with an estimated insertion delay. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - cells
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - core area (um2)
+   * - 01 walk depth 8
+     - f88e84c
+     - synthesis
+     - 75,006
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 01 walk depth 4
+     - f88e84c
+     - synthesis
+     - 60,850
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 02 first placement, depth 8
+     - f88e84c
+     - placement
+     - 73,963
+     - -315.7
+     - -704.6
+     - -
+     - -
+     - -
+     - 54,400
+   * - 02 first placement, depth 4
+     - 9a82a12, flow 5449adc
+     - global route
+     - 60,767
+     - -35.2
+     - -0.311
+     - -
+     - 0
+     - -
+     - 48,985
