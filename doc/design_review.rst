@@ -7,7 +7,7 @@ and the timing and power budgets. Each fault below was shown with its failing
 case. The plan and the specification were fixed as the table says, and the
 last column names the test or run that covers the case. Rows P1 to P5 came
 from a second reading of the plan, and rows D1 to D3 were found while the
-specification was written.
+specification was written, and D4 at the first placement.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +158,12 @@ specification was written.
      - The pending packet ends with FRAME and the marked beat is dropped and
        counted.
      - bench run ``malformed``
+   * - D4
+     - ``desc_ready`` arrives 470 ps into the cycle and chose between the
+       queue head and storage, so it drove the write enables of 1,920
+       storage flops (-316 ps at the first placement).
+     - serious
+     - A descriptor goes to the head only when the head is already empty,
+       so ``desc_ready`` steers only the head and the read pointer.
+     - run 02 (``runs/02-first-placement.rst``); bench run
+       ``backpressure``

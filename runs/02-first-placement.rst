@@ -53,7 +53,10 @@ endpoints are still ``desc_ready`` paths, now into the 128 head flops
 (``desc_data``, worst -35.2 ps) and the input's credit counter (-26.5 ps).
 They are left for timing repair after the clock tree. If they stay, the head
 can select between two values prepared a cycle early, so that ``desc_ready``
-only drives a 2:1 select. The fabric clock has +10.6 ps of slack.
+only drives a 2:1 select. The fabric clock has +10.6 ps of slack. The root gates' enable paths,
+read with the 250 ps estimated insertion delay on their enable registers and
+none on the gates' clock pins, have at least 490 ps of slack
+(``reports/place/gate_enables.rpt``).
 
 Global routing after placement, with every fifth M6 and M7 track blocked,
 finished with no overflow in any layer::
