@@ -121,5 +121,12 @@ Weak points
   interface document. A behavioural stand-in used to check the bench's own
   mechanics was built from the same model, so it does not check that
   reading.
-- Gate-level runs, the scan shift simulation and the four-state reset
-  simulation have not run yet.
+- Gate-level runs and the scan shift simulation have not run yet.
+- The four-state reset check (``scripts/reset_x_check.sh`` with
+  ``tests/cases/ttr_reset_x_tb.sv``) does not run yet. Icarus 13 stops at
+  assignments to loop-indexed part-selects of packed arrays in
+  ``ttr_parser.sv`` and ``ttr_walker.sv`` ("Array index expressions must be
+  constant here"), which Verilator and Yosys accept. Those loops need
+  generate blocks before the check can run. Its fault mode (``--fault``,
+  the queue head's valid bit left without reset) is written but has not been
+  seen to fail, because the build stops first.

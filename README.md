@@ -49,7 +49,9 @@ apply.
   head and the input credit counter (run 02).
 - Own scripts still to write: rule report on the routed layout, idle power
   against full load, clock skew and insertion delay, scan shift simulation,
-  four-state Icarus reset simulation, clock-path slew.
+  clock-path slew. The four-state Icarus reset check is written but cannot
+  run yet, because Icarus 13 cannot elaborate two RTL loops
+  (`doc/verification.rst`).
 - Mutant survivors (bench runs, 67f57bb): 4 of 30 overall, 1 of 20 in
   control logic, with the reasons in `doc/verification.rst`.
 - The cell count is 22% above the planned 50,000 at the smallest accepted
