@@ -2059,6 +2059,50 @@ module ttr_tb;
     drain();
     check_counters();
 
+    // minimum reset of an idle block
+    traffic.geneve_port = 16'd6200;
+    reg_write(ADDR_CONFIG, 32'(traffic.geneve_port));
+    for (int i = 0; i < 60; i++)
+      send_mixed(40, 0);
+    drain();
+    reg_check(ADDR_CONFIG);
+    check_vteps();
+    check_counters();
+    if (model.counts[COUNT_PACKETS] == 0)
+      fail("no packet was counted before the idle reset");
+
+    // With no traffic and no access for 300 cycles every root clock gate is closed, so the
+    // registers behind them see the reset only if the gates open for it.
+    idle_core(300);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_reset_time = $realtime;
+    #(RESET_MIN_NS);
+    core_rst_n = 1'b1;
+    reg_read(ADDR_STATUS, status);
+    if (status[0])
+      fail("STATUS.READY is 1 right after the idle reset");
+    wait_ready();
+    reg_check(ADDR_CONFIG);
+    check_vteps();
+    check_counters();
+
+    traffic.geneve_port = GENEVE_PORT;
+    for (int i = 0; i < 6; i++) begin
+      flow = flows[i];
+      if (!traffic.vtep_control[flow.vtep][0])
+        fail($sformatf("bench: flow %0d uses VTEP %0d, which was not valid", i, flow.vtep));
+      builder = traffic.flow_builder(flow, 1'b0, 2);
+      builder.build();
+      intend(builder.bytes, 300, 0, KIND_EXCEPTION, CAUSE_VTEP, "VTEP valid before the idle reset");
+      traffic.send_bytes(builder.bytes, 300, 0, 0);
+    end
+    drain();
+    if (model.counts[COUNT_EXC_FRAME + int'(CAUSE_VTEP) - 1] != 6)
+      fail($sformatf("%0d of 6 packets to a VTEP cleared by the idle reset came back as cause VTEP",
+                     model.counts[COUNT_EXC_FRAME + int'(CAUSE_VTEP) - 1]));
+    check_counters();
+
     // Both reset pins act directly with test_mode high. The fabric release has no two-cycle
     // delay then, so that check is off.
     test_mode = 1'b1;
