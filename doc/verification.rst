@@ -53,7 +53,9 @@ Runs
    * - ``core_reset``
      - core reset alone in traffic, a beat and an access offered in the first
        cycle after it, a packet cut by the reset whose second beat must be
-       dropped, VTEP, CONFIG and counters cleared
+       dropped, VTEP, CONFIG and counters cleared; and a 16 ns core reset of
+       a programmed block after 300 idle cycles, when every root gate is
+       closed, which must clear the same registers
    * - ``fabric_reset``
      - fabric reset alone in traffic, and in each cycle of a class and a
        tunnel write at full rate with the row read back; staging registers
