@@ -1,14 +1,11 @@
 # Floorplan, grid and scan checks on the placed block
-# With CHECK_DAMAGE=1 a copy in memory is damaged first (one macro flipped,
-# one chain cut, one supply wire on a reserved track), and the check must
-# then fail on each of them.
 source flow/setup.tcl
 source flow/rules.tcl
 source flow/scan.tcl
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/ttr"}]
 set damage [expr {[info exists ::env(CHECK_DAMAGE)] && $::env(CHECK_DAMAGE) ne "0"}]
-set report_dir $build_dir/reports/check_floorplan
+set report_dir $build_dir/reports/[expr {$damage ? "check_floorplan_damaged" : "check_floorplan"}]
 file mkdir $report_dir
 
 read_db $build_dir/4_place.odb
@@ -43,6 +40,9 @@ proc find_inst {pattern} {
 }
 
 # damaged copy
+# With CHECK_DAMAGE=1 the database in memory is damaged before the checks
+# (one macro flipped in place, one chain cut, one VDD wire on a reserved
+# track), and the run must fail on each. Nothing is written back.
 if {$damage} {
   set flipped [find_inst {u_way0_bank1_low[./]}]
   set status [$flipped getPlacementStatus]

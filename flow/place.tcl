@@ -38,6 +38,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# repair buffers join the supply nets
+global_connect
+
 write_db $build_dir/4_place.odb
 
 # placed timing
@@ -117,6 +120,7 @@ view.max_hier()
 view.min_hier_levels = 1
 view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
 # cell outlines in blue, macros (their M4 obstruction) in red
 colors = {"OUTLINE": 0x3060c0, "M4.OBS": 0xc03030}
 layer = view.begin_layers()
