@@ -22,7 +22,7 @@ stage_scripts = $(1) $(sort $(filter-out $(1),$(wildcard $(shell grep -ho 'flow/
 # A stage writes its log under $(LOGS), and the last lines are printed when it fails.
 stage = mkdir -p $(LOGS) $(REPORTS)/$(1) && { $(2) > $(LOGS)/$(3).log 2>&1 || { tail -n 40 $(LOGS)/$(3).log; exit 1; }; }
 
-.PHONY: synth floorplan pdn place early bench mutants check check-sdc check-slvt check-gating check-layout check-faults ci ci-bench ci-mutants ci-early ci-floorplan-check ci-logs clean FORCE
+.PHONY: picture synth floorplan pdn place early bench mutants check check-sdc check-slvt check-gating check-layout check-faults ci ci-bench ci-mutants ci-early ci-floorplan-check ci-logs clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -56,6 +56,11 @@ $(BUILD)/3_pdn.odb: $(STAMPS)/pdn.sha1
 
 $(BUILD)/4_place.odb: $(STAMPS)/place.sha1
 	$(call stage,place,$(OPENROAD) flow/place.tcl,4_place)
+
+# layout picture (doc/placed.png is a copy of this one)
+picture: $(BUILD)/4_place.odb
+	$(call stage,place,$(OPENROAD) flow/picture.tcl,picture)
+	klayout -zz -r scripts/render_layout.py -rd def_file=$(REPORTS)/place/4_place.def -rd png_file=$(REPORTS)/place/placed.png
 
 # sign-off
 early: $(BUILD)/4_place.odb

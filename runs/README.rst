@@ -59,3 +59,13 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - 0
      - -
      - 48,985
+   * - 03 CI rehearsal
+     - 67f57bb, flow 5449adc
+     - global route
+     - 60,434
+     - -86.2
+     - -7.40
+     - -
+     - 0
+     - -
+     - 48,985

@@ -13,17 +13,20 @@ block of about 61,000 placed cells and twelve SRAM macros.
 
 ![placed layout](doc/placed.png)
 
-The picture is the placed database of run 02 (depth 4), drawn by
-`flow/place.tcl`: standard cells in blue, the SRAM macros in red.
+The picture is the placed database of run 03, drawn by `make picture`:
+standard cells in blue, the SRAM macros in red. The stream enters on the
+west, the tunnel table fills the east half, and the channels between the
+macro pairs carry the compare logic.
 
 **Status.** Not signed off. The design is built and placed at full size;
 the clock tree, routing, GDS and the whole sign-off run are not done yet.
-Figures come from commit 9a82a12 (RTL) and 5449adc (flow), as each row names.
+Figures come from the runs that each row names: run 02 (RTL 9a82a12, flow
+5449adc), run 03 (RTL 67f57bb, flow 5449adc) and the bench at 67f57bb.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV, 28 ps uncertainty | 941.176 ps, WNS >= 0 | WNS -35.2 ps, TNS -0.31 ns at placement, ideal clocks (estimate) | run 02 |
-| fabric clock, 60 ps uncertainty | 2 ns | WNS +10.6 ps at placement (estimate) | run 02 |
+| core clock at SS, 0.63 V, 100 C, OCV, 28 ps uncertainty | 941.176 ps, WNS >= 0 | WNS -35.2 ps (run 02) and -86.2 ps (run 03) at placement, ideal clocks (estimate) | runs 02, 03 |
+| fabric clock, 60 ps uncertainty | 2 ns | WNS +10.6 ps (run 02) and -57.3 ps (run 03) at placement (estimate) | runs 02, 03 |
 | hold at SS and FF | met | not run (no clock tree) | - |
 | packet rate | 531 Mpps | 531.25 Mpps | bench `workload`, 67f57bb |
 | last header beat to `desc_valid` | 26 cycles | 21 (20 for two-beat packets) | bench `workload`, 67f57bb |
@@ -45,8 +48,11 @@ apply.
   views. The flow stops at placement with global routing.
 - The whole `signoff run` and `make signoff`. Each check that needs the
   routed database stands in `signoff/pending`.
-- Placed setup misses 35 ps on `desc_ready` paths into the descriptor queue
-  head and the input credit counter (run 02).
+- Placed setup misses on `desc_ready` paths into the descriptor queue head,
+  its read pointer and the input credit counter (-35 ps in run 02, -86 ps in
+  run 03) and on `ahb_hrdata` outputs (-57 ps in run 03). Both need RTL
+  changes (`runs/03-ci-rehearsal.rst`); the placement target of -47 ps is
+  not met reliably.
 - Own scripts still to write: rule report on the routed layout, idle power
   against full load, clock skew and insertion delay, scan shift simulation,
   clock-path slew. The four-state Icarus reset check is written but cannot
@@ -56,8 +62,8 @@ apply.
   control logic, with the reasons in `doc/verification.rst`.
 - The cell count is 22% above the planned 50,000 at the smallest accepted
   walk depth (`runs/01-walk-depth.rst`).
-- CI takes about an hour, not 20 minutes, because global placement and
-  global routing of the full block take about 40 minutes on 8 threads.
+- CI takes about 45 minutes, not 20, because placement and global routing
+  of the full block take about 28 minutes on 8 threads (run 03).
 
 ## Layout of the repository
 
