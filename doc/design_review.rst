@@ -7,7 +7,7 @@ and the timing and power budgets. Each fault below was shown with its failing
 case. The plan and the specification were fixed as the table says, and the
 last column names the test or run that covers the case. Rows P1 to P5 came
 from a second reading of the plan, and rows D1 to D3 were found while the
-specification was written, and D4 at the first placement.
+specification was written, and D4 and D5 at the first placements.
 
 .. list-table::
    :header-rows: 1
@@ -166,4 +166,16 @@ specification was written, and D4 at the first placement.
      - A descriptor goes to the head only when the head is already empty,
        so ``desc_ready`` steers only the head and the read pointer.
      - run 02 (``runs/02-first-placement.rst``); bench run
+       ``backpressure``
+   * - D5
+     - ``ahb_hrdata`` came from a read multiplexer on the registered address,
+       and the staging registers sit toward the core, so the outputs missed
+       their 900 ps budget by 57 ps in run 03. The queue head paths from
+       ``desc_ready`` also reached -86 ps there.
+     - serious
+     - Fabric read data is selected in the address phase and registered,
+       with the write of the transfer before bypassed from the bus. The queue
+       head and the credit counter take ``desc_ready`` only as a final 2:1
+       select.
+     - run 04 (``runs/04-late-inputs.rst``); bench runs ``ahb`` and
        ``backpressure``

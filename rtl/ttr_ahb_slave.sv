@@ -218,22 +218,55 @@ module ttr_ahb_slave (
   assign req_table = table_select;
 
   // read data
+  // Fabric read data is selected from the address phase and registered, so
+  // the data phase drives the pins straight from flops. A write in the data
+  // phase of the transfer before lands at the same edge, so its data is
+  // taken from the bus.
+  logic [31:0] fabric_rdata;
+  logic [31:0] fabric_rdata_next;
+  logic fabric_read;
+  logic [9:0] read_address;
+
+  assign read_address = ahb_haddr[11:2];
+
   always_comb begin
-    ahb_hrdata = core_rdata;
-    if (req_address == ADDR_ID) begin
-      ahb_hrdata = ID_VALUE;
+    fabric_rdata_next = '0;
+    if (read_address == ADDR_ID) begin
+      fabric_rdata_next = ID_VALUE;
     end
-    if (req_address == ADDR_STATUS) begin
-      ahb_hrdata = {31'b0, ready_sync};
+    if (read_address == ADDR_STATUS) begin
+      fabric_rdata_next = {31'b0, ready_sync};
     end
     for (int word = 0; word < 8; word++) begin
-      if (req_address == ADDR_DATA0 + 10'(word)) begin
-        ahb_hrdata = data[word];
+      if (read_address == ADDR_DATA0 + 10'(word)) begin
+        fabric_rdata_next = data[word];
+        if (fabric_write && req_address == read_address) begin
+          fabric_rdata_next = ahb_hwdata;
+        end
       end
     end
-    if (req_address == ADDR_TABLE_INDEX) begin
-      ahb_hrdata = {18'b0, table_select, 3'b0, table_row};
+    if (read_address == ADDR_TABLE_INDEX) begin
+      fabric_rdata_next = {18'b0, table_select, 3'b0, table_row};
+      if (fabric_write && req_address == read_address) begin
+        fabric_rdata_next = {18'b0, ahb_hwdata[13:12], 3'b0, ahb_hwdata[8:0]};
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fabric_read <= 1'b0;
+    end else if (accept) begin
+      fabric_read <= fabric_space;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      fabric_rdata <= fabric_rdata_next;
+    end
+  end
+
+  assign ahb_hrdata = fabric_read ? fabric_rdata : core_rdata;
 
 endmodule

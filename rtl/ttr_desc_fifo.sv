@@ -78,6 +78,21 @@ module ttr_desc_fifo (
   // data
   logic [STORAGE_DEPTH-1:0][127:0] storage;
   logic [127:0] head_data;
+  logic [127:0] storage_head;
+  logic [127:0] head_hold;
+
+  // Both next head values are ready before desc_ready arrives, late in the
+  // cycle, so it only drives the final 2:1 select. On a pop the head takes
+  // the oldest stored entry (or becomes empty); otherwise a full head holds
+  // and an empty one fills from storage or the input.
+  assign storage_head = storage[read_pointer];
+
+  always_comb begin
+    head_hold = head_data;
+    if (!head_valid) begin
+      head_hold = storage_empty ? in_data : storage_head;
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < STORAGE_DEPTH; i++) begin
@@ -85,11 +100,7 @@ module ttr_desc_fifo (
         storage[i] <= in_data;
       end
     end
-    if (head_from_storage) begin
-      head_data <= storage[read_pointer];
-    end else if (head_from_input) begin
-      head_data <= in_data;
-    end
+    head_data <= desc_pop ? storage_head : head_hold;
   end
 
   assign desc_data = head_data;

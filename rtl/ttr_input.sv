@@ -78,13 +78,17 @@ module ttr_input (
   // descriptor credit
   // The ready register decides one cycle ahead, so a beat accepted now
   // (which may end a packet) is counted against the queue as well.
+  // desc_ready arrives late in the cycle, so desc_pop only selects between
+  // two counts prepared without it.
+  logic [4:0] credit_up;
+
+  assign credit_up = credit_q + {4'd0, packet_end};
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       credit_q <= '0;
-    end else if (packet_end & ~desc_pop) begin
-      credit_q <= credit_q + 5'd1;
-    end else if (~packet_end & desc_pop) begin
-      credit_q <= credit_q - 5'd1;
+    end else begin
+      credit_q <= desc_pop ? credit_up - 5'd1 : credit_up;
     end
   end
 

@@ -1009,6 +1009,33 @@ module ttr_tb;
     end
   endtask
 
+  // Two known options in a free even and odd row, returned as indices in traffic.known in the order
+  // written. A copy with address bit 0 stuck keeps only the later write of the pair, so the option
+  // written first is the one that a stuck bit makes unknown.
+  task automatic setup_row_pair(input bit critical, input bit key, input bit odd_first, output int first,
+                                output int second);
+    logic [15:0] option_class;
+    logic [7:0] option_type;
+    int base;
+    int row;
+    do
+      base = 2 * rng.below(128);
+    while (traffic.row_taken[base] || traffic.row_taken[base + 1]);
+    for (int i = 0; i < 2; i++) begin
+      row = base + (odd_first ? 1 - i : i);
+      traffic.row_taken[row] = 1;
+      option_class = rng.word();
+      option_type = {critical, 7'(rng.word())};
+      option_class[7:0] = 8'(row) ^ option_type ^ option_class[15:8];
+      traffic.known.push_back('{option_class, option_type, key});
+      class_write(row, class_entry(option_class, option_type, 1'b1, key, 6'(rng.word())));
+      if (i == 0)
+        first = traffic.known.size() - 1;
+      else
+        second = traffic.known.size() - 1;
+    end
+  endtask
+
   task automatic setup_toggle();
     toggle_row = traffic.free_row_class(1'b0, traffic.toggle_class, traffic.toggle_type);
     toggle_key_entry = class_entry(traffic.toggle_class, traffic.toggle_type, 1'b1, 1'b1, 6'(rng.word()));
@@ -1649,6 +1676,12 @@ module ttr_tb;
     key_t key;
     logic [127:0] old_address;
     logic [127:0] new_address;
+    int first;
+    int second;
+    int key_options [$];
+    int critical_options [$];
+    tunnel_flow key_flows [$];
+    tunnel_flow plain;
 
     bring_up();
     setup_vteps();
@@ -1810,6 +1843,63 @@ module ttr_tb;
       end
     join
     drain();
+
+    // Known options in neighbouring class rows at every walk position. Option i is looked up in
+    // class copy i, and one pair of each kind is written even row first and one odd row first, so
+    // that a stuck address bit 0 in any copy, at either value, turns one of them unknown.
+    for (int order = 0; order < 2; order++) begin
+      setup_row_pair(1'b0, 1'b1, order == 1, first, second);
+      key_options.push_back(first);
+      key_options.push_back(second);
+      setup_row_pair(1'b1, 1'b0, order == 1, first, second);
+      critical_options.push_back(first);
+      critical_options.push_back(second);
+    end
+    foreach (key_options[k]) begin
+      key_flows.push_back(traffic.new_flow(1'b0, 1));
+      key_flows[k].key_option = key_options[k];
+      install_anywhere(key_flows[k]);
+    end
+    plain = traffic.new_flow(1'b0, 0);
+    install_anywhere(plain);
+
+    for (int position = 0; position < WALK_DEPTH; position++) begin
+      foreach (key_flows[k]) begin
+        builder = traffic.case_builder(key_flows[k]);
+        builder.options.delete();
+        for (int i = 0; i < position; i++)
+          builder.add_option(traffic.neutral_option(0));
+        option = traffic.known_option(key_flows[k].key_option, 1);
+        option.data.push_back(key_flows[k].metadata);
+        builder.add_option(option);
+        while (builder.options.size() < WALK_DEPTH)
+          builder.add_option(traffic.neutral_option(0));
+        send_case(builder, 200, 0, KIND_HIT, CAUSE_NONE,
+                  $sformatf("key option in class row %0d at walk position %0d",
+                            class_row(option.option_class, option.option_type), position));
+      end
+      foreach (critical_options[c]) begin
+        builder = traffic.case_builder(plain);
+        builder.options.delete();
+        for (int i = 0; i < WALK_DEPTH; i++)
+          builder.add_option(i == position ? traffic.known_option(critical_options[c], rng.below(3))
+                                           : traffic.neutral_option(0));
+        send_case(builder, 200, 0, KIND_HIT, CAUSE_NONE,
+                  $sformatf("known critical option in class row %0d at walk position %0d",
+                            class_row(traffic.known[critical_options[c]].option_class,
+                                      traffic.known[critical_options[c]].option_type), position));
+      end
+    end
+    drain();
+    foreach (key_flows[k])
+      if (!results_seen.exists(key_flows[k].result) || results_seen[key_flows[k].result] != WALK_DEPTH)
+        fail($sformatf("key option %0d of the neighbouring rows hit %0d of %0d times", k,
+                       results_seen.exists(key_flows[k].result) ? results_seen[key_flows[k].result] : 0,
+                       WALK_DEPTH));
+    if (!results_seen.exists(plain.result) || results_seen[plain.result] != WALK_DEPTH * critical_options.size())
+      fail($sformatf("packets with a known critical option in the neighbouring rows hit %0d of %0d times",
+                     results_seen.exists(plain.result) ? results_seen[plain.result] : 0,
+                     WALK_DEPTH * critical_options.size()));
 
     // low and high words
     counter_in_range(COUNT_NON_TUNNEL);
