@@ -43,7 +43,9 @@ Runs
      - class and tunnel writes and reads in traffic, class writes at full rate
        with full-depth packets (one two-cycle slot each), an insert in a gap
        then a hit, lookups before any insert, dual hits, an all-ones result,
-       a zero-length key option, the hash probe, counter capture
+       a zero-length key option, the hash probe, counter capture, and pairs
+       of known options in neighbouring even and odd class rows sent at every
+       walk position, so that a wrong address bit in any copy shows
    * - ``idle_start``
      - traffic after a long idle with every gate closed, packets one, two and
        many cycles apart
@@ -73,10 +75,12 @@ Runs
 Results
 -------
 
-At commit 67f57bb all twelve runs pass. The workload gives 531.25 Mpps and a
-largest latency of 21 cycles. Line coverage is 99.4% (718 of 722) and branch
-coverage 98.9% (266 of 269). The mutant check catches 26 of 30 mutants over
-all modules and 19 of 20 in control logic, against bars of 26 and 14.
+At commit 8691854 all twelve runs pass. The workload gives 531.25 Mpps and a
+largest latency of 21 cycles. Line coverage is 99.5% (730 of 734) and branch
+coverage 98.9% (280 of 283). The mutant check catches 26 of 30 mutants over
+all modules and 19 of 20 in control logic, against bars of 26 and 14. The
+gate-level check also ran on the synthesized netlist of run 03's RTL
+(67f57bb) with every start state, and all twelve runs passed there.
 
 The lines not reached are the default arms of two state machines
 (``ttr_ahb_slave.sv`` and ``ttr_core_access.sv``), which no input can reach,
@@ -93,11 +97,11 @@ Surviving mutants
 
    * - mutant
      - why it survives
-   * - ``ttr_input.sv:150``, byte mask constant
+   * - ``ttr_input.sv:154``, byte mask constant
      - changes a byte below 16 only when the length is 16 or less, and every
        such packet is TRUNC or NON_TUNNEL whatever the byte holds. This rests
        on reasoning, not on a proof.
-   * - ``ttr_input.sv:153``, length bit 10 stuck
+   * - ``ttr_input.sv:157``, length bit 10 stuck
      - keeps bytes past the length, but every field read there is covered by
        a TRUNC or option-walk length rule. Reasoning only.
    * - ``ttr_core_access.sv:114``, register read strobe
@@ -123,7 +127,8 @@ Weak points
   interface document. A behavioural stand-in used to check the bench's own
   mechanics was built from the same model, so it does not check that
   reading.
-- Gate-level runs and the scan shift simulation have not run yet.
+- Gate-level runs on the final netlist and the scan shift simulation have
+  not run yet.
 - The four-state reset check (``scripts/reset_x_check.sh`` with
   ``tests/cases/ttr_reset_x_tb.sv``) does not run yet. Icarus 13 stops at
   assignments to loop-indexed part-selects of packed arrays in
