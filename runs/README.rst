@@ -69,3 +69,13 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - 0
      - -
      - 48,985
+   * - 04 late inputs
+     - 8691854, flow dc3e37d
+     - placement
+     - 60,602
+     - -62.3
+     - -3.61
+     - -
+     - not read
+     - -
+     - 48,985

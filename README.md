@@ -21,15 +21,16 @@ macro pairs carry the compare logic.
 **Status.** Not signed off. The design is built and placed at full size;
 the clock tree, routing, GDS and the whole sign-off run are not done yet.
 Figures come from the runs that each row names: run 02 (RTL 9a82a12, flow
-5449adc), run 03 (RTL 67f57bb, flow 5449adc) and the bench at 67f57bb.
+5449adc), run 03 (RTL 67f57bb, flow 5449adc), run 04 (RTL 8691854, flow
+dc3e37d) and the bench at 8691854.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV, 28 ps uncertainty | 941.176 ps, WNS >= 0 | WNS -35.2 ps (run 02) and -86.2 ps (run 03) at placement, ideal clocks (estimate) | runs 02, 03 |
-| fabric clock, 60 ps uncertainty | 2 ns | WNS +10.6 ps (run 02) and -57.3 ps (run 03) at placement (estimate) | runs 02, 03 |
+| core clock at SS, 0.63 V, 100 C, OCV, 28 ps uncertainty | 941.176 ps, WNS >= 0 | WNS -62.3 ps, TNS -3.6 ns at placement, ideal clocks (estimate); -35.2 and -86.2 ps in runs 02 and 03 | run 04 |
+| fabric clock, 60 ps uncertainty | 2 ns | WNS +243 ps at placement (estimate) | run 04 |
 | hold at SS and FF | met | not run (no clock tree) | - |
-| packet rate | 531 Mpps | 531.25 Mpps | bench `workload`, 67f57bb |
-| last header beat to `desc_valid` | 26 cycles | 21 (20 for two-beat packets) | bench `workload`, 67f57bb |
+| packet rate | 531 Mpps | 531.25 Mpps | bench `workload`, 8691854 |
+| last header beat to `desc_valid` | 26 cycles | 21 (20 for two-beat packets) | bench `workload`, 8691854 |
 | outline | 1.4:1 at 46% | 261.8 x 187.1 um core, 1.399, 45.98% | run 02 floorplan |
 | pin edges, macro orientation, chains | plan | held by `flow/check_floorplan.tcl` | CI |
 | signal layers | M1 to M7 | M2 to M7 in global routing, no overflow | run 02 |
@@ -48,18 +49,17 @@ apply.
   views. The flow stops at placement with global routing.
 - The whole `signoff run` and `make signoff`. Each check that needs the
   routed database stands in `signoff/pending`.
-- Placed setup misses on `desc_ready` paths into the descriptor queue head,
-  its read pointer and the input credit counter (-35 ps in run 02, -86 ps in
-  run 03) and on `ahb_hrdata` outputs (-57 ps in run 03). Both need RTL
-  changes (`runs/03-ci-rehearsal.rst`); the placement target of -47 ps is
-  not met reliably.
+- Placed setup misses the target of -47 ps: `desc_ready` into the 128
+  descriptor queue head flops is at -62.3 ps in run 04 (-35 and -86 ps in
+  runs 02 and 03). The AHB read data paths were fixed in RTL and now have
+  +243 ps (`runs/04-late-inputs.rst`).
 - Own scripts still to write: rule report on the routed layout, idle power
   against full load, clock skew and insertion delay, scan shift simulation,
   clock-path slew. The four-state Icarus reset check is written but cannot
   run yet, because Icarus 13 cannot elaborate two RTL loops
   (`doc/verification.rst`).
-- Mutant survivors (bench runs, 67f57bb): 4 of 30 overall, 1 of 20 in
-  control logic, with the reasons in `doc/verification.rst`.
+- Mutant survivors (8691854): 4 of 30 overall, 1 of 20 in control logic,
+  with the reasons in `doc/verification.rst`.
 - The cell count is 22% above the planned 50,000 at the smallest accepted
   walk depth (`runs/01-walk-depth.rst`).
 - CI takes about 45 minutes, not 20, because placement and global routing
