@@ -40,8 +40,10 @@ dc3e37d) and the bench at 8691854.
 | core flops behind clock gates | 90% | 99.3% (15,281 of 15,384, `scripts/gated_share.py`) | run 02 |
 | three manufacturability rules after the last ECO | held | reserved tracks and padding in place from the floorplan; no routed database yet | - |
 
-The block is one flat level, so flat timing across a hierarchy does not
-apply.
+Closed so far: the packet rate, the latency bound, the outline, the SLVT
+and gated-flop shares, the fabric clock at placement, and the testbench
+with coverage and mutants through `signoff`. The block is one flat level, so
+flat timing across a hierarchy does not apply.
 
 ## What is open
 
