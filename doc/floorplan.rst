@@ -11,7 +11,7 @@ middle of the core.
 
 ``flow/floorplan.tcl`` computes the outline from the netlist on every run,
 so the figures below change with the RTL. They are those of the netlist with
-15,733 scan flops.
+15,733 scan flops and 9,860 um2 of standard cells.
 
 Outline
 -------
@@ -28,22 +28,22 @@ of 1.4. Flops are swapped to SDFHx1 before the cells are counted.
      - value
      - derivation
    * - standard-cell area
-     - 9,904 um2
+     - 9,860 um2
      - summed from the scan netlist
    * - macro area
      - 12,640 um2
      - 8 x 1404.5 (256x128) and 4 x 351.1 (256x32)
    * - core area
-     - 49,009 um2
-     - (9,904 + 12,640) / 0.46
+     - 48,913 um2
+     - (9,860 + 12,640) / 0.46
    * - core width
      - 261.792 um
-     - sqrt(49,009 x 1.4), rounded to 0.432 um
+     - sqrt(48,913 x 1.4), rounded to 0.432 um
    * - core height
-     - 187.110 um
+     - 186.840 um
      - area / width, rounded to the 0.27 um row
    * - die
-     - 279.072 x 204.390 um
+     - 279.072 x 204.120 um
      - core plus 8.64 um on every side
 
 A width step of 0.432 um holds whole sites (0.054 um) and whole M2 to M5
@@ -102,12 +102,12 @@ which for a flipped macro lies 0.024 um off the 0.048 um grid.
    * - ``u_class_lookup.u_class_sram0``
      - R180
      - 122.580
-     - 145.080
+     - 144.840
      - east
    * - ``u_class_lookup.u_class_sram1``
      - MX
      - 140.670
-     - 145.080
+     - 144.840
      - west
    * - ``u_class_lookup.u_class_sram2``
      - MY
@@ -122,22 +122,22 @@ which for a flipped macro lies 0.024 um off the 0.048 um grid.
    * - ``u_tunnel_table.u_way0_bank0_low``
      - R180
      - 149.040
-     - 103.080
+     - 102.840
      - east
    * - ``u_tunnel_table.u_way0_bank1_low``
      - MX
      - 181.332
-     - 103.080
+     - 102.840
      - west
    * - ``u_tunnel_table.u_way0_bank0_high``
      - R180
      - 198.072
-     - 103.080
+     - 102.840
      - east
    * - ``u_tunnel_table.u_way0_bank1_high``
      - MX
      - 230.364
-     - 103.080
+     - 102.840
      - west
    * - ``u_tunnel_table.u_way1_*``
      - MY, R0
@@ -164,8 +164,8 @@ back in the middle. This gives these channels.
      - 15.6
      - half of 98.0 less 2 x 16.72
    * - between the two ways
-     - 19.1
-     - 187.11 less 2 x 84
+     - 18.8
+     - 186.84 less 2 x 84
    * - east of the tunnel table
      - 14.7
      - 261.79 less 247.08
@@ -220,7 +220,7 @@ and the reserved ones are those with index 4, 9, 14 and so on, counted from
 the die origin. In core coordinates they lie at 0.272 um plus multiples of
 0.32 um in both directions. ``flow/rules.tcl`` turns each one into a routing
 obstruction of track width across the die at the floorplan, so the placer's
-routing estimate, the grid and the router all see them. That is 638 M6 and
+routing estimate, the grid and the router all see them. That is 637 M6 and
 872 M7 obstructions for this outline.
 
 The gap between two reserved tracks is 0.32 - 0.032 = 0.288 um. The narrowest
@@ -267,8 +267,9 @@ the macros' own M4 supply stripes (every 0.768 um) and connect to them.
 
 Offsets are stripe centres from the core corner. The M5 width is one of the
 widths in the kit's M5 width table and an odd multiple of the minimum width,
-as the deck requires. Every pitch is a multiple of 0.32 um, so a wire that starts on
-an ordinary M6 or M7 track stays on ordinary tracks across the whole core.
+as the deck requires. Every pitch is a multiple of 0.32 um, so a wire that
+starts on an ordinary M6 or M7 track stays on ordinary tracks across the
+whole core.
 pdngen will not put a supply wire on a track next to a reserved one, which
 leaves the middle track of each four, and one wire per period also keeps the
 V6 cuts 0.32 um apart against the deck's 45 nm spacing. The M6-M7 and M7-M8
@@ -282,13 +283,14 @@ each cut. ``check_power_grid`` then finds every shape of VDD and VSS
 connected.
 
 The grid is sized for a current density of 2.5 uA/um2 at 0.70 V, which is
-86 mW over the core. Placed power with default activity and ideal clocks
-came to 19 mW at the slow corner and 41 mW at the fast one, without the
-macros, and the macros add 8 x 1.8 + 4 x 0.7 = 17.2 mW. A 256x128 macro
-draws 1.8 mW / 0.7 V / 1404 um2 = 1.8 uA/um2, below the design density. The
-drop budget is 2.5% of 0.70 V, 17.5 mV per rail. Sheet resistances come from
-the platform's ``setRC.tcl`` (ohm per um times the minimum width), and via
-resistances from the same file.
+86 mW over the core. The placed block drew 53 mW at the fast corner with
+default activity and ideal clocks, 13 mW of it in the macros' Liberty views.
+The specification's macro figures add up to 8 x 1.8 + 4 x 0.7 = 17.2 mW, so
+86 mW leaves room for the clock tree. A 256x128 macro draws 1.8 mW / 0.7 V /
+1404 um2 = 1.8 uA/um2, below the design density. The drop budget is 2.5% of
+0.70 V, 17.5 mV per rail. Sheet resistances come from the platform's
+``setRC.tcl`` (ohm per um times the minimum width), and via resistances from
+the same file.
 
 .. list-table::
    :header-rows: 1
@@ -318,6 +320,15 @@ current. The M8 straps carry no drop here because they are fed over their
 whole length. Fed from their ends only they would drop far too much (0.21
 ohm/um over 262 um), so the chip's grid must meet them along their length.
 
+The flow's own drop analysis (``analyze_power_grid``) was run on the same
+placed block, which put 49.8 mW on VDD. The average drop was 3.0 mV on VDD
+and 2.9 mV on VSS. Away from the root clock gates the worst point dropped
+10.2 mV (1.5% of 0.70 V), in the descriptor FIFO near the east edge. The
+worst of all, 18.9 mV (2.7%), sat on the root gates themselves, because with
+ideal clocks each gate drives up to 3,000 flops directly. The tree moves
+that load onto its buffers, so the drop must be judged again once the tree
+is built.
+
 Scan chains
 -----------
 
@@ -329,6 +340,12 @@ by x into 15 bands of equal count. Each band is one chain, walked row by row
 from south to north and back and forth in x. The fabric-domain flops form
 chain 15. A synchronizer's first stage (``meta_q``) is moved off either end
 of a chain. The chain report is ``reports/place/scan_chains.rpt``.
+
+The same script builds the ``scan_en`` tree, because the functional SDC holds
+``scan_en`` at 0 and ``repair_design`` then leaves its 15,700 loads on one
+net. Each chain gets a BUFx4 at its centre, and each run of 48 flops along the
+chain a BUFx2 at the run's centre, so a chain of 1,025 flops has 22 leaf
+buffers.
 
 Checks
 ------

@@ -24,15 +24,8 @@ ttr_stitch_scan $report_dir/scan_chains.rpt
 puts [exec cat $report_dir/scan_chains.rpt]
 
 # electrical repair and legalization
-# The func SDC holds scan_en at 0, so neither buffer_ports nor repair_design
-# would drive its 15,000 loads. We put a buffer on the port and lift the case
-# analysis while repair_design builds the tree below it.
 estimate_parasitics -placement
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_en_buffer \
-  -net_name scan_en_tree
-unset_case_analysis [get_ports scan_en]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 ttr_apply_padding
 detailed_placement
 optimize_mirroring
@@ -42,6 +35,52 @@ check_placement -verbose
 global_connect
 
 write_db $build_dir/4_place.odb
+
+# picture
+# The picture is a record only, so a failure to draw it is reported and
+# does not stop the stage.
+write_def $report_dir/4_place.def
+set render [open $report_dir/render.py w]
+puts $render {import glob, os
+import pya
+lef_dir = os.environ["FLOW_HOME"] + "/platforms/asap7/lef"
+options = pya.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = [lef_dir + "/asap7_tech_1x_201209.lef"] \
+    + sorted(glob.glob(lef_dir + "/asap7sc7p5t_28_*_1x_220121a.lef")) \
+    + [lef_dir + "/fakeram_256x128.lef", lef_dir + "/fakeram7_256x32.lef"]
+config.produce_cell_outlines = True
+# The cell LEFs name a FOREIGN layout, so without this the cells stay empty.
+config.macro_resolution_mode = 1
+options.lefdef_config = config
+view = pya.LayoutView()
+view.load_layout(def_file, options, True)
+view.max_hier()
+view.min_hier_levels = 1
+view.set_config("background-color", "#ffffff")
+view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
+# cell outlines in blue, macros (their M4 obstruction) in red
+colors = {"OUTLINE": 0x3060c0, "M4.OBS": 0xc03030}
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current().dup()
+    name = properties.source_name
+    properties.visible = name in colors
+    if name in colors:
+        properties.fill_color = colors[name]
+        properties.frame_color = colors[name]
+        properties.dither_pattern = 0 if name == "M4.OBS" else 1
+    view.set_layer_properties(layer, properties)
+    layer.next()
+view.zoom_fit()
+view.save_image(png_file, 1600, 1200)}
+close $render
+if {[catch {exec klayout -zz -rd def_file=$report_dir/4_place.def -rd png_file=$report_dir/placed.png \
+      -r $report_dir/render.py} message]} {
+  puts "placed.png not drawn: $message"
+}
+file delete $report_dir/4_place.def
 
 # placed timing
 # Clocks are ideal, with the insertion delay expected from the tree at every
@@ -96,49 +135,3 @@ tee -file $report_dir/utilization.rpt report_design_area
 # congestion
 tee -file $report_dir/global_route.rpt [list global_route \
   -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose]
-
-# picture
-# The picture is a record only, so a failure to draw it is reported and
-# does not stop the stage.
-write_def $report_dir/4_place.def
-set render [open $report_dir/render.py w]
-puts $render {import glob, os
-import pya
-lef_dir = os.environ["FLOW_HOME"] + "/platforms/asap7/lef"
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = [lef_dir + "/asap7_tech_1x_201209.lef"] \
-    + sorted(glob.glob(lef_dir + "/asap7sc7p5t_28_*_1x_220121a.lef")) \
-    + [lef_dir + "/fakeram_256x128.lef", lef_dir + "/fakeram7_256x32.lef"]
-config.produce_cell_outlines = True
-# The cell LEFs name a FOREIGN layout, so without this the cells stay empty.
-config.macro_resolution_mode = 1
-options.lefdef_config = config
-view = pya.LayoutView()
-view.load_layout(def_file, options, True)
-view.max_hier()
-view.min_hier_levels = 1
-view.set_config("background-color", "#ffffff")
-view.set_config("text-visible", "false")
-view.set_config("cell-box-visible", "false")
-# cell outlines in blue, macros (their M4 obstruction) in red
-colors = {"OUTLINE": 0x3060c0, "M4.OBS": 0xc03030}
-layer = view.begin_layers()
-while not layer.at_end():
-    properties = layer.current().dup()
-    name = properties.source_name
-    properties.visible = name in colors
-    if name in colors:
-        properties.fill_color = colors[name]
-        properties.frame_color = colors[name]
-        properties.dither_pattern = 0 if name == "M4.OBS" else 1
-    view.set_layer_properties(layer, properties)
-    layer.next()
-view.zoom_fit()
-view.save_image(png_file, 1600, 1200)}
-close $render
-if {[catch {exec klayout -zz -rd def_file=$report_dir/4_place.def -rd png_file=$report_dir/placed.png \
-      -r $report_dir/render.py} message]} {
-  puts "placed.png not drawn: $message"
-}
-file delete $report_dir/4_place.def

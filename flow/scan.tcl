@@ -203,12 +203,55 @@ proc ttr_connect_scan_out {index net} {
   odb::dbNet_destroy $old_net
 }
 
+# scan enable tree
+# The func SDC holds scan_en at 0, and repair_design then leaves its 15,000
+# loads on one net even with the case analysis lifted. Each chain therefore
+# gets its own buffer at its centre, and each run of 48 flops along the chain
+# a leaf buffer at the run's centre. The legalizer moves them onto rows.
+proc ttr_place_at_centre {inst members} {
+  set x 0
+  set y 0
+  foreach member $members {
+    set box [$member getBBox]
+    incr x [$box xMin]
+    incr y [$box yMin]
+  }
+  set count [llength $members]
+  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $inst setPlacementStatus PLACED
+}
+
+proc ttr_scan_enable_tree {index chain} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set root [[$block findBTerm scan_en] getNet]
+  set run_length 48
+
+  set trunk [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "scan_en_chain_$index"]
+  set trunk_net [odb::dbNet_create $block "scan_en_chain_$index"]
+  [$trunk findITerm A] connect $root
+  [$trunk findITerm Y] connect $trunk_net
+  ttr_place_at_centre $trunk $chain
+
+  for {set first 0} {$first < [llength $chain]} {incr first $run_length} {
+    set run [lrange $chain $first [expr {$first + $run_length - 1}]]
+    set name "scan_en_leaf_${index}_[expr {$first / $run_length}]"
+    set leaf [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $name]
+    set leaf_net [odb::dbNet_create $block $name]
+    [$leaf findITerm A] connect $trunk_net
+    [$leaf findITerm Y] connect $leaf_net
+    ttr_place_at_centre $leaf $run
+    foreach inst $run {
+      ttr_connect_input [$inst findITerm SE] $leaf_net
+    }
+  }
+}
+
 # chains
 # The core flops are split by x into bands of equal count, one chain a band
 # from west to east, and each band is walked as a snake.
 proc ttr_stitch_scan {report_file} {
   set block [ord::get_db_block]
-  set scan_enable [[$block findBTerm scan_en] getNet]
 
   set core {}
   set fabric {}
@@ -254,9 +297,9 @@ proc ttr_stitch_scan {report_file} {
     set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
     foreach inst $chain {
       ttr_connect_input [$inst findITerm SI] $previous
-      ttr_connect_input [$inst findITerm SE] $scan_enable
       set previous [ttr_qn_net $inst]
     }
+    ttr_scan_enable_tree $index $chain
     ttr_connect_scan_out $index $previous
     puts $report [format "%-6d %-11s %7d  %-44s %s" $index $domain [llength $chain] \
       [[lindex $chain 0] getName] [[lindex $chain end] getName]]
