@@ -17,6 +17,7 @@
     "rtl/ttr_key_builder.sv",
     "rtl/ttr_tunnel_table.sv",
     "rtl/ttr_result.sv",
+    "rtl/ttr_head_select.sv",
     "rtl/ttr_desc_fifo.sv",
     "rtl/ttr_back.sv",
     "rtl/ttr_ahb_slave.sv",

@@ -33,13 +33,20 @@ print(design\['top'\])
 print(' '.join(design\['files'\]))"]
 set top [lindex [split $design "\n"] 0]
 set rtl_files [lindex [split $design "\n"] 1]
-read_slang --top $top --ignore-assertions {*}$rtl_files
+
+# The queue head's final select is read as a module of its own and kept
+# apart until mapping, so that desc_ready stays one gate from the head flops.
+set kept_module ttr_head_select
+set kept_file rtl/$kept_module.sv
+read_slang --top $kept_module $kept_file
+read_slang --top $top --ignore-assertions --blackboxed-module $kept_module {*}[lsearch -all -inline -not -exact $rtl_files $kept_file]
 hierarchy -check -top $top
+setattr -mod -set keep_hierarchy 1 $kept_module
 
 # kit cells instantiated in the RTL
 setattr -set keep 1 t:ICGx2_ASAP7_75t_R t:DFFASRHQNx1_ASAP7_75t_R
 
-# generic synthesis, flat
+# generic synthesis, flat apart from the kept module
 synth -top $top -flatten -noabc -extra-map $platform_dir/../common/lcu_kogge_stone.v
 chformal -remove
 opt -purge
@@ -82,6 +89,10 @@ close $channel
 # clock to QN, setup, uncertainty and derate (about 200 ps) and keep about
 # 100 ps for wires, hence 650 ps.
 abc -D 650 -constr $constraints {*}$map_libs {*}$map_dont_use
+opt_clean -purge
+setattr -mod -unset keep_hierarchy $kept_module
+flatten
+hierarchy -top $top
 opt_clean -purge
 
 # ties and pass-through buffers

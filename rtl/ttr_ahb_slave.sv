@@ -156,7 +156,11 @@ module ttr_ahb_slave (
             state <= ST_ERROR1;
           end else if (ack_sync) begin
             req <= 1'b0;
-            state <= ack_error ? ST_ERROR1 : ST_IDLE;
+            if (ack_error) begin
+              state <= ST_ERROR1;
+            end else begin
+              state <= ST_IDLE;
+            end
           end
         end
 

@@ -134,7 +134,11 @@ module ttr_core_access (
         end
 
         ST_CAPTURE: begin
-          state <= live ? ST_EXECUTE : ST_IDLE;
+          if (live) begin
+            state <= ST_EXECUTE;
+          end else begin
+            state <= ST_IDLE;
+          end
         end
 
         ST_EXECUTE: begin
@@ -151,7 +155,11 @@ module ttr_core_access (
 
         ST_TABLE: begin
           if (table_done) begin
-            state <= live ? ST_ACK : ST_IDLE;
+            if (live) begin
+              state <= ST_ACK;
+            end else begin
+              state <= ST_IDLE;
+            end
             ack <= live;
             ack_error <= 1'b0;
           end

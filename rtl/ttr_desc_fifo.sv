@@ -82,9 +82,9 @@ module ttr_desc_fifo (
   logic [127:0] head_hold;
 
   // Both next head values are ready before desc_ready arrives, late in the
-  // cycle, so it only drives the final 2:1 select. On a pop the head takes
-  // the oldest stored entry (or becomes empty); otherwise a full head holds
-  // and an empty one fills from storage or the input.
+  // cycle, so it only drives the final 2:1 select in u_head_select. On a pop
+  // the head takes the oldest stored entry (or becomes empty); otherwise a
+  // full head holds and an empty one fills from storage or the input.
   assign storage_head = storage[read_pointer];
 
   always_comb begin
@@ -94,13 +94,26 @@ module ttr_desc_fifo (
     end
   end
 
+  // next head when desc_ready is high
+  logic [127:0] head_popped;
+  logic [127:0] head_next;
+
+  assign head_popped = desc_valid ? storage_head : head_hold;
+
+  ttr_head_select u_head_select (
+    .select(desc_ready),
+    .when_high(head_popped),
+    .when_low(head_hold),
+    .result(head_next)
+  );
+
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < STORAGE_DEPTH; i++) begin
       if (storage_write && write_pointer == 4'(i)) begin
         storage[i] <= in_data;
       end
     end
-    head_data <= desc_pop ? storage_head : head_hold;
+    head_data <= head_next;
   end
 
   assign desc_data = head_data;

@@ -43,7 +43,10 @@ module ttr_parser (
 
   // stage A: layout
 
+  // byte 15, the second byte of an untagged IP header, has no reader
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [127:12][7:0] bytes;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic vlan_first;
   logic vlan_second;
   logic [2:0] tag_sel;
@@ -73,30 +76,23 @@ module ttr_parser (
 
   // one candidate per tag count, l3 = 14 + 4t
   // Offsets are kept in 4-byte words from byte 2, so l4 = 4*l4_word + 2.
-  always_comb begin
-    for (int t = 0; t < 3; t++) begin
-      logic [15:0] ethertype;
-      logic [3:0] ihl;
-      ethertype = {bytes[12 + 4*t], bytes[13 + 4*t]};
-      ihl = bytes[14 + 4*t][3:0];
-      ipv4_t[t] = ethertype == 16'h0800;
-      ipv6_t[t] = ethertype == 16'h86DD;
-      if (ipv4_t[t]) begin
-        l4_word_t[t] = 5'd3 + 5'(t) + {1'b0, ihl};
-      end else begin
-        l4_word_t[t] = 5'd13 + 5'(t);
-      end
-      short_ip_t[t] = below(in_length, 5'd3 + 5'(t))
-                    | (ipv4_t[t] & below(in_length, 5'd8 + 5'(t)))
-                    | (ipv4_t[t] & (ihl >= 4'd5) & below(in_length, l4_word_t[t]))
-                    | (ipv6_t[t] & below(in_length, 5'd13 + 5'(t)));
-      short_udp_t[t] = below(in_length, l4_word_t[t] + 5'd2);
-      short_geneve_t[t] = below(in_length, l4_word_t[t] + 5'd4);
-      ip_first_t[t] = bytes[14 + 4*t];
-      for (int j = 6; j < 40; j++) begin
-        ip_rest_t[t][j] = bytes[14 + 4*t + j];
-      end
-    end
+  for (genvar t = 0; t < 3; t++) begin : g_tag
+    logic [15:0] ethertype;
+    logic [3:0] ihl;
+
+    assign ethertype = {bytes[12 + 4*t], bytes[13 + 4*t]};
+    assign ihl = bytes[14 + 4*t][3:0];
+    assign ipv4_t[t] = ethertype == 16'h0800;
+    assign ipv6_t[t] = ethertype == 16'h86DD;
+    assign l4_word_t[t] = ipv4_t[t] ? 5'd3 + 5'(t) + {1'b0, ihl} : 5'd13 + 5'(t);
+    assign short_ip_t[t] = below(in_length, 5'd3 + 5'(t))
+                         | (ipv4_t[t] & below(in_length, 5'd8 + 5'(t)))
+                         | (ipv4_t[t] & (ihl >= 4'd5) & below(in_length, l4_word_t[t]))
+                         | (ipv6_t[t] & below(in_length, 5'd13 + 5'(t)));
+    assign short_udp_t[t] = below(in_length, l4_word_t[t] + 5'd2);
+    assign short_geneve_t[t] = below(in_length, l4_word_t[t] + 5'd4);
+    assign ip_first_t[t] = bytes[14 + 4*t];
+    assign ip_rest_t[t] = bytes[14 + 4*t + 39 : 14 + 4*t + 6];
   end
 
   // Geneve bytes that fit below byte 128, in words from g
@@ -168,6 +164,11 @@ module ttr_parser (
   logic [31:3][31:0] words;
   logic [29:1][31:0] words_from_geneve;
   logic [28:0][31:0] words_from_vni;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] udp_word;
+  logic [31:0] geneve_word;
+  logic [31:0] vni_word;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0] version;
   logic [3:0] ihl;
   logic [7:0] protocol;
@@ -186,14 +187,12 @@ module ttr_parser (
   logic [6:0] option_room;
 
   // big-endian words from byte 2 + 4m
-  always_comb begin
-    for (int m = 3; m < 32; m++) begin
-      for (int b = 0; b < 4; b++) begin
-        if (2 + 4*m + b >= 16 && 2 + 4*m + b < 128) begin
-          words[m][31 - 8*b -: 8] = raw_a[2 + 4*m + b];
-        end else begin
-          words[m][31 - 8*b -: 8] = '0;
-        end
+  for (genvar m = 3; m < 32; m++) begin : g_word
+    for (genvar b = 0; b < 4; b++) begin : g_byte
+      if (2 + 4*m + b >= 16 && 2 + 4*m + b < 128) begin : g_held
+        assign words[m][31 - 8*b -: 8] = raw_a[2 + 4*m + b];
+      end else begin : g_outside
+        assign words[m][31 - 8*b -: 8] = '0;
       end
     end
   end
@@ -202,8 +201,14 @@ module ttr_parser (
   assign words_from_geneve = words;
   assign words_from_vni = words;
 
-  assign dest_port = words[l4_word_a][15:0];
-  assign geneve_first = words_from_geneve[l4_word_a][31:24];
+  // Icarus takes no part select after a variable index, so the word is
+  // selected first.
+  assign udp_word = words[l4_word_a];
+  assign geneve_word = words_from_geneve[l4_word_a];
+  assign vni_word = words_from_vni[l4_word_a];
+
+  assign dest_port = udp_word[15:0];
+  assign geneve_first = geneve_word[31:24];
 
   // IP header checks
   assign version = ip_first_a[7:4];
@@ -296,7 +301,7 @@ module ttr_parser (
     opt_words_b <= geneve_first[4:0];
     shift_b <= l4_word_a[3:0] + 4'd8;
     src_addr_b <= ipv6_a ? src6 : {96'd0, src4};
-    vni_b <= words_from_vni[l4_word_a][31:8];
+    vni_b <= vni_word[31:8];
     tail_b <= words[31:12];
     handle_b <= handle_a;
     length_b <= length_a;

@@ -93,7 +93,7 @@ module ttr_regfile (
 
   // configuration and VTEP table
   logic [15:0] port;
-  logic [7:0][127:0] address;
+  logic [1023:0] address;
   logic [7:0] valid;
   logic [7:0] ipv6;
 
@@ -114,7 +114,7 @@ module ttr_regfile (
         end else begin
           for (int word = 0; word < 4; word++) begin
             if (vtep_word == 3'(word)) begin
-              address[vtep_entry][32*word +: 32] <= reg_wdata;
+              address[128*vtep_entry + 32*word +: 32] <= reg_wdata;
             end
           end
         end
@@ -131,6 +131,12 @@ module ttr_regfile (
   logic [COUNTERS-1:0][63:0] count;
   logic [31:0] high_capture;
   logic capture_low;
+  logic [COUNTERS-1:0][31:0] count_high;
+  logic [COUNTERS-1:0][31:0] count_low;
+  for (genvar n = 0; n < COUNTERS; n++) begin : g_split
+    assign count_high[n] = count[n][63:32];
+    assign count_low[n] = count[n][31:0];
+  end
 
   assign capture_low = reg_read & select_counter & ~counter_high;
 
@@ -145,7 +151,7 @@ module ttr_regfile (
         end
       end
       if (capture_low) begin
-        high_capture <= count[counter_number[3:0]][63:32];
+        high_capture <= count_high[counter_number[3:0]];
       end
     end
   end
@@ -160,11 +166,11 @@ module ttr_regfile (
       if (vtep_word == 3'd4) begin
         reg_rdata = {30'b0, ipv6[vtep_entry], valid[vtep_entry]};
       end else begin
-        reg_rdata = address[vtep_entry][32*vtep_word +: 32];
+        reg_rdata = address[128*vtep_entry + 32*vtep_word +: 32];
       end
     end
     if (select_counter) begin
-      reg_rdata = counter_high ? high_capture : count[counter_number[3:0]][31:0];
+      reg_rdata = counter_high ? high_capture : count_low[counter_number[3:0]];
     end
   end
 

@@ -43,9 +43,11 @@ module ttr_walk_stage (
     end
   end
 
-  assign option_class = window[in_offset][31:16];
-  assign option_type = window[in_offset][15:8];
-  assign option_length = window[in_offset][4:0];
+  logic [31:0] header;
+  assign header = window[in_offset];
+  assign option_class = header[31:16];
+  assign option_type = header[15:8];
+  assign option_length = header[4:0];
   assign option_data = following[in_offset];
 
   // The option takes 1 + option_length words and must not pass the end.

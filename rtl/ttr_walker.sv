@@ -94,6 +94,9 @@ module ttr_walker (
     logic fail;
     logic [4:0] offset;
     logic [4:0] left;
+    // Icarus binds no port to a member of an array element, so the stage
+    // fills its own struct.
+    option_t option;
 
     if (i == 0) begin : g_first
       assign valid = in_valid;
@@ -124,12 +127,14 @@ module ttr_walker (
       .out_fail(stage_fail[i]),
       .out_offset(stage_offset[i]),
       .out_left(stage_left[i]),
-      .opt_valid(stage_option[i].valid),
-      .opt_class(stage_option[i].option_class),
-      .opt_type(stage_option[i].option_type),
-      .opt_has_data(stage_option[i].has_data),
-      .opt_data(stage_option[i].data)
+      .opt_valid(option.valid),
+      .opt_class(option.option_class),
+      .opt_type(option.option_type),
+      .opt_has_data(option.has_data),
+      .opt_data(option.data)
     );
+
+    assign stage_option[i] = option;
   end
 
   // option delays to the last stage
@@ -151,14 +156,18 @@ module ttr_walker (
   end
 
   // packet fields delay
-  assign packet[0].handle = in_handle;
-  assign packet[0].length = in_length;
-  assign packet[0].port = in_port;
-  assign packet[0].kind = in_kind;
-  assign packet[0].cause = in_cause;
-  assign packet[0].src_addr = in_src_addr;
-  assign packet[0].vni = in_vni;
-  assign packet[0].vtep_index = in_vtep_index;
+  // Members of an array element can't be driven one by one in Icarus either.
+  packet_t packet_in;
+
+  assign packet_in.handle = in_handle;
+  assign packet_in.length = in_length;
+  assign packet_in.port = in_port;
+  assign packet_in.kind = in_kind;
+  assign packet_in.cause = in_cause;
+  assign packet_in.src_addr = in_src_addr;
+  assign packet_in.vni = in_vni;
+  assign packet_in.vtep_index = in_vtep_index;
+  assign packet[0] = packet_in;
 
   for (genvar i = 1; i <= DEPTH; i++) begin : g_packet_delay
     packet_t packet_q;
@@ -174,9 +183,25 @@ module ttr_walker (
   // A walk still going after the last stage has options beyond WALK_DEPTH.
   logic options_fail;
   packet_t result;
+  logic [DEPTH-1:0] opt_valid;
+  logic [DEPTH-1:0][15:0] opt_class;
+  logic [DEPTH-1:0][7:0] opt_type;
+  logic [DEPTH-1:0] opt_has_data;
+  logic [DEPTH-1:0][31:0] opt_data;
 
   assign options_fail = stage_fail[DEPTH-1] | (stage_walking[DEPTH-1] & (stage_left[DEPTH-1] != '0));
   assign result = packet[DEPTH];
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_result_option
+    option_t option;
+
+    assign option = last_option[i];
+    assign opt_valid[i] = option.valid & ~options_fail;
+    assign opt_class[i] = option.option_class;
+    assign opt_type[i] = option.option_type;
+    assign opt_has_data[i] = option.has_data;
+    assign opt_data[i] = option.data;
+  end
 
   always_comb begin
     walk.handle = result.handle;
@@ -187,13 +212,11 @@ module ttr_walker (
     walk.src_addr = result.src_addr;
     walk.vni = result.vni;
     walk.vtep_index = result.vtep_index;
-    for (int i = 0; i < DEPTH; i++) begin
-      walk.opt_valid[i] = last_option[i].valid & ~options_fail;
-      walk.opt_class[i] = last_option[i].option_class;
-      walk.opt_type[i] = last_option[i].option_type;
-      walk.opt_has_data[i] = last_option[i].has_data;
-      walk.opt_data[i] = last_option[i].data;
-    end
+    walk.opt_valid = opt_valid;
+    walk.opt_class = opt_class;
+    walk.opt_type = opt_type;
+    walk.opt_has_data = opt_has_data;
+    walk.opt_data = opt_data;
   end
 
   assign walk_valid = stage_valid[DEPTH-1];
