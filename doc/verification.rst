@@ -77,8 +77,7 @@ Results
 
 At commit 8691854 all twelve runs pass. The workload gives 531.25 Mpps and a
 largest latency of 21 cycles. Line coverage is 99.5% (730 of 734) and branch
-coverage 98.9% (280 of 283). The mutant check catches 26 of 30 mutants over
-all modules and 19 of 20 in control logic, against bars of 26 and 14. The
+coverage 98.9% (280 of 283). The mutant figures are given below. The
 gate-level check also ran on the synthesized netlist of run 03's RTL
 (67f57bb) with every start state, and all twelve runs passed there.
 
@@ -91,28 +90,67 @@ after a core reset, and ``core_reset_access`` has not produced one.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
+Mutants at the working tree of 2026-12-25 are caught 27 of 30 times over all
+modules and 19 of 20 times in control logic, against bars of 26 and 14. That
+run used ``ttr_regfile.sv`` as of a10b6ec, because the current file cannot
+yet go through the check. Its VTEP address write (a part-select at
+128·entry + 32·word) comes out of Yosys in a form that Verilator simulates
+differently, so with no mutant on every tunnel packet of the workload ends as
+a VTEP exception and the check stops. Yosys's own equivalence check
+(``equiv_simple`` and ``equiv_induct``) finds the two files equal.
+
+The three survivors over all modules and the one in control logic cannot
+change a port in any legal operation. Each is reached by a directed case, so
+they survive because they are equivalent, not because no test gets there.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - mutant
      - why it survives
-   * - ``ttr_input.sv:154``, byte mask constant
-     - changes a byte below 16 only when the length is 16 or less, and every
-       such packet is TRUNC or NON_TUNNEL whatever the byte holds. This rests
-       on reasoning, not on a proof.
-   * - ``ttr_input.sv:157``, length bit 10 stuck
-     - keeps bytes past the length, but every field read there is covered by
-       a TRUNC or option-walk length rule. Reasoning only.
-   * - ``ttr_core_access.sv:114``, register read strobe
-     - its only visible effect is the counter high-word capture, and every
-       high word is zero in runs this short
-   * - ``ttr_core_access.sv:92``, write data copied every cycle
-     - the request data is held while the request is high, so a copy in any
-       state sees the same value
-   * - ``ttr_walker.sv:83``, one window bit of stage 1
-     - only reached when a later option field lands on that exact byte; no
-       test targets it yet
+   * - ``ttr_input.sv:154``, byte 14 kept only above length 15
+     - differs only in byte 14 of a one-beat packet of exactly 15 bytes. At
+       that length an untagged IPv4 or IPv6 packet is TRUNC (length below
+       *l3* + 20 or *l3* + 40), a tagged one is TRUNC (length below *l3*) and
+       any other ethertype is NON_TUNNEL, so byte 14 is never read. The
+       ``malformed`` run sends lengths 13 to 16 with a random byte 14 for all
+       four cases.
+   * - ``ttr_input.sv:157``, length bit 10 stuck at 1
+     - keeps the bytes past the length in the second beat of a packet of 65
+       to 127 bytes. Every header field there is covered by a TRUNC rule, and
+       an option list that does not end by the length is an OPTIONS
+       exception, so a walked option never reaches past it. The one word
+       read beyond is the data word after a zero-length option, which gives
+       no metadata. Random traffic sends such packets with junk past the
+       length, and ``malformed`` sends options that end at or one word past
+       lengths from 65 to 127.
+   * - ``ttr_walker.sv:83``, bit 23 of window word 21 in stage 1
+     - word 21 (bytes 84 to 87 from *g*) lies past byte 127 for every *g* of
+       42 or more, so no option that passes the walk contains it. It is read
+       only as the word after a zero-length option in word 20, whose data is
+       discarded. ``malformed`` puts a zero-length key option in word 20 at
+       walk positions 1 to 3, and it hits with zero metadata.
+   * - ``ttr_core_access.sv:92``, write data copied in every cycle
+     - the copy differs only if the request data changes while the core is
+       still in a table operation, which needs a fabric reset and a new
+       access within that operation. The longest table operation seen in the
+       ``fabric_reset`` and ``tables`` runs is 15.1 ns, shorter than the
+       16 ns minimum reset alone. ``fabric_reset`` cuts a class and a tunnel
+       read at every offset and then writes CONFIG with data ending in the
+       write opcode. With those resets shortened to 6 ns, outside the
+       specification, it catches this mutant as a read turned into a write.
+       At 8 ns and above it cannot.
+
+The overrun flag of walk stage 1 (``ttr_walk_stage.sv:55`` stuck at 0) was
+caught only by chance before, when random bytes after a broken option list
+happened to bring the words left back to zero. ``malformed`` now sends an
+option that overruns Opt Len at each walk position but the last, followed by
+a 29-word option that does exactly that, and it catches the mutant every
+time. The register-read strobe (``ttr_core_access.sv:114``), a survivor of
+the previous draw, is not drawn now. It changes only when the shared
+high-word capture loads, and every high word stays zero until a counter
+passes 2^32 events, far beyond any run of the bench.
 
 Weak points
 -----------

@@ -112,9 +112,11 @@ module ttr_regfile (
           valid[vtep_entry] <= reg_wdata[0];
           ipv6[vtep_entry] <= reg_wdata[1];
         end else begin
-          for (int word = 0; word < 4; word++) begin
-            if (vtep_word == 3'(word)) begin
-              address[128*vtep_entry + 32*word +: 32] <= reg_wdata;
+          for (int entry = 0; entry < 8; entry++) begin
+            for (int word = 0; word < 4; word++) begin
+              if (vtep_entry == 3'(entry) && vtep_word == 3'(word)) begin
+                address[128*entry + 32*word +: 32] <= reg_wdata;
+              end
             end
           end
         end

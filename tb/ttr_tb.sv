@@ -1379,12 +1379,16 @@ module ttr_tb;
     tunnel_flow flow;
     tunnel_flow flow6;
     tunnel_flow plain;
+    tunnel_flow empty;
     packet_builder builder;
     geneve_option option;
     int l3;
     int l4;
     int g;
     int neutral_words;
+    int option_words;
+    bit past;
+    int cut_lengths [8] = '{65, 66, 67, 68, 90, 101, 126, 127};
     int key_words [7] = '{1, 2, 3, 4, 8, 15, 16};
     logic [7:0] next_headers [10] = '{8'd0, 8'd43, 8'd44, 8'd51, 8'd60, 8'd135, 8'd139, 8'd140, 8'd253, 8'd254};
     int short_lengths [10] = '{0, 1, 5, 13, 14, 20, 33, 34, 41, 49};
@@ -1404,6 +1408,8 @@ module ttr_tb;
     plain.vtep = 0;
     plain.destination = traffic.vtep_address[0];
     install_anywhere(plain);
+    empty = traffic.new_flow(1'b0, 2);
+    install_anywhere(empty);
 
     // A full walk whose key option lies in the second beat, then its first 64 bytes alone. The
     // neutral options are made as long as byte 127 allows, up to two words.
@@ -1499,6 +1505,22 @@ module ttr_tb;
     builder = traffic.case_builder(plain);
     builder.udp_port = 16'd4789;
     send_case(builder, 44, 1, KIND_NON_TUNNEL, CAUSE_NONE, "other UDP port, short");
+
+    // Lengths 13 to 16 with a random byte 14, the first IP byte or part of a tag. Every packet
+    // here is TRUNC except one of another ethertype from length 14 on, whatever byte 14 holds.
+    for (int variant = 0; variant < 4; variant++)
+      for (int length = 13; length <= 16; length++) begin
+        builder = traffic.case_builder(variant == 1 ? flow6 : plain);
+        builder.tags = variant == 2 ? 1 : 0;
+        if (variant == 3)
+          builder.ethertype = 16'h0806;
+        builder.build();
+        builder.bytes[8*14 +: 8] = 8'(rng.word());
+        intend(builder.bytes, length, 1, variant == 3 && length >= 14 ? KIND_NON_TUNNEL : KIND_EXCEPTION,
+               variant == 3 && length >= 14 ? CAUSE_NONE : CAUSE_TRUNC,
+               $sformatf("length %0d with ethertype case %0d", length, variant));
+        traffic.send_bytes(builder.bytes, length, 1, rng.below(3));
+      end
 
     // IP header faults
     builder = traffic.case_builder(plain);
@@ -1614,6 +1636,63 @@ module ttr_tb;
     builder.add_option(traffic.neutral_option(3));
     builder.opt_len = 3;
     send_case(builder, 200, 0, KIND_EXCEPTION, CAUSE_OPTIONS, "unknown critical before a broken option");
+
+    // An option that overruns Opt Len by two words at each walk position but the last, followed
+    // by a 29-word option past the end. A stage that took the first one anyway would count its words
+    // left down through zero and the long one would bring them back to exactly zero.
+    for (int position = 0; position < WALK_DEPTH - 1; position++) begin
+      builder = traffic.case_builder(plain);
+      for (int i = 0; i < position; i++)
+        builder.add_option(traffic.neutral_option(0));
+      builder.add_option(traffic.neutral_option(3));
+      builder.add_option(traffic.neutral_option(29));
+      builder.opt_len = position + 2;
+      send_case(builder, 300, 0, KIND_EXCEPTION, CAUSE_OPTIONS,
+                $sformatf("option %0d overrunning Opt Len, a long option after it", position + 1));
+    end
+
+    // The last option in word 20 from g = 42, walked by each stage after the first. The word after
+    // it holds bytes 126 to 129, so a zero-length key option there hits with zero metadata whatever
+    // byte 127 holds, and one with a data word runs past byte 127.
+    for (int position = 1; position < WALK_DEPTH; position++)
+      for (int words = 0; words < 2; words++) begin
+        builder = traffic.case_builder(empty);
+        builder.options.delete();
+        builder.add_option(traffic.neutral_option(18 - position));
+        for (int i = 1; i < position; i++)
+          builder.add_option(traffic.neutral_option(0));
+        option = traffic.known_option(empty.key_option, words);
+        if (words > 0)
+          option.data.push_back(rng.word());
+        builder.add_option(option);
+        send_case(builder, 300, 0, words == 0 ? KIND_HIT : KIND_EXCEPTION, words == 0 ? CAUSE_NONE : CAUSE_OPTIONS,
+                  $sformatf("key option %0d in word 20 with %0d data words", position + 1, words));
+        if (builder.header_length != 126 + 4 * words)
+          fail($sformatf("bench: the options of the word-20 case end at byte %0d", builder.header_length));
+      end
+
+    // Two-beat packets that end inside or just past the options, with the bytes past the length
+    // left on the bus. Options end on the last word boundary at or before the length, and one word
+    // later in the second packet of each pair.
+    foreach (cut_lengths[c])
+      for (int more = 0; more < 2; more++) begin
+        option_words = (cut_lengths[c] - CASE_OPTIONS) / 4 + more;
+        past = CASE_OPTIONS + 4 * option_words > cut_lengths[c];
+        builder = traffic.case_builder(flow);
+        builder.options.delete();
+        option = traffic.known_option(flow.key_option, 1);
+        option.data.push_back(flow.metadata);
+        if (c % 2 == 0)
+          builder.add_option(option);
+        for (int left = option_words - 2; left > 0; left -= (left > 2 ? left - 2 : 1))
+          builder.add_option(traffic.neutral_option(left > 2 ? left - 3 : 0));
+        if (c % 2 == 1)
+          builder.add_option(option);
+        send_case(builder, cut_lengths[c], 0, past ? KIND_EXCEPTION : KIND_HIT, past ? CAUSE_OPTIONS : CAUSE_NONE,
+                  $sformatf("length %0d, options to byte %0d", cut_lengths[c], CASE_OPTIONS + 4 * option_words));
+        if (builder.header_length != CASE_OPTIONS + 4 * option_words)
+          fail($sformatf("bench: options for length %0d end at byte %0d", cut_lengths[c], builder.header_length));
+      end
 
     // critical options
     builder = traffic.case_builder(plain);
@@ -2260,14 +2339,15 @@ module ttr_tb;
       model.staging[i] = seen[32*i +: 32];
   endtask
 
-  // one table write, with a fabric reset starting the given number of fabric cycles into its command
-  task automatic cut_table_write(input int offset, input bit tunnel, output table_write entry);
+  // one table command, with a fabric reset starting the given number of fabric cycles into it
+  task automatic cut_table_command(input int offset, input bit tunnel, input logic [1:0] command,
+                                   output table_write entry);
     ahb_op_t op;
     ahb_op_t first;
     entry = null;
     fork
       begin
-        bus_access(1'b1, ADDR_TABLE_CMD, 32'(OP_WRITE), HSIZE_WORD, 1'b0, 1'b1, op);
+        bus_access(1'b1, ADDR_TABLE_CMD, 32'(command), HSIZE_WORD, 1'b0, 1'b1, op);
         entry = last_write;
         if (!tunnel) begin
           class_access_total++;
@@ -2283,8 +2363,16 @@ module ttr_tb;
       end
     join
 
-    // an access offered in the first cycle after the reset
-    bus_access(1'b0, ADDR_DATA, 32'h0, HSIZE_WORD, 1'b1, 1'b1, first);
+    // An access offered in the first cycle after the reset. After a read it is a core write whose
+    // data ends in the write opcode, so a read still open in the core must not turn into a write.
+    if (command == OP_WRITE) begin
+      bus_access(1'b0, ADDR_DATA, 32'h0, HSIZE_WORD, 1'b1, 1'b1, first);
+    end else begin
+      if (GENEVE_PORT[1:0] != OP_WRITE)
+        fail("bench: the CONFIG value after a cut read does not end in the write opcode");
+      bus_access(1'b1, ADDR_CONFIG, 32'(GENEVE_PORT), HSIZE_WORD, 1'b1, 1'b1, first);
+      reg_check(ADDR_DATA);
+    end
     for (int i = 1; i < 8; i++)
       reg_check(ADDR_DATA + 12'(4 * i));
     reg_check(ADDR_TABLE_INDEX);
@@ -2325,7 +2413,7 @@ module ttr_tb;
         for (int offset = 0; offset < 16; offset++) begin
           stage_words(256'(offset % 2 == 0 ? toggle_plain_entry : toggle_key_entry), 1);
           reg_write(ADDR_TABLE_INDEX, {18'h0, TABLE_CLASS, 3'b000, 9'(toggle_row)});
-          cut_table_write(offset, 1'b0, entry);
+          cut_table_command(offset, 1'b0, OP_WRITE, entry);
           settle_class(entry, toggle_row);
         end
 
@@ -2334,9 +2422,24 @@ module ttr_tb;
           next_entry = offset % 2 == 0 ? {pair_new.result, pair_new.key()} : {pair_old.result, pair_old.key()};
           stage_words(next_entry, 8);
           reg_write(ADDR_TABLE_INDEX, {18'h0, TABLE_WAY0, 3'b000, 9'(pair_slot)});
-          cut_table_write(offset, 1'b1, entry);
+          cut_table_command(offset, 1'b1, OP_WRITE, entry);
           settle_tunnel(entry, 0, pair_slot);
         end
+
+        // in each cycle of a class and a tunnel read, with other data staged so that a write would show
+        for (int offset = 0; offset < 16; offset++)
+          for (int tunnel = 0; tunnel < 2; tunnel++) begin
+            stage_words({rng.wide(), rng.wide()}, 8);
+            if (tunnel == 0)
+              reg_write(ADDR_TABLE_INDEX, {18'h0, TABLE_CLASS, 3'b000, 9'(toggle_row)});
+            else
+              reg_write(ADDR_TABLE_INDEX, {18'h0, TABLE_WAY0, 3'b000, 9'(pair_slot)});
+            cut_table_command(offset, tunnel == 1, OP_READ, entry);
+            if (tunnel == 0)
+              class_read_check(toggle_row);
+            else
+              tunnel_read_check(0, pair_slot);
+          end
         idle_core(100);
         feeder_on = 0;
       end
