@@ -5,6 +5,8 @@ SHELL := bash
 
 THREADS = 8
 BUILD = build/ttr
+# Every stage script takes its folder from BUILD_DIR.
+export BUILD_DIR = $(BUILD)
 LOGS = $(BUILD)/logs
 REPORTS = $(BUILD)/reports
 STAMPS = $(BUILD)/stamps
@@ -22,12 +24,18 @@ stage_scripts = $(1) $(sort $(filter-out $(1),$(wildcard $(shell grep -ho 'flow/
 # A stage writes its log under $(LOGS), and the last lines are printed when it fails.
 stage = mkdir -p $(LOGS) $(REPORTS)/$(1) && { $(2) > $(LOGS)/$(3).log 2>&1 || { tail -n 40 $(LOGS)/$(3).log; exit 1; }; }
 
-.PHONY: picture synth floorplan pdn place early bench mutants check check-sdc check-slvt check-gating check-layout check-faults ci ci-bench ci-mutants ci-early ci-floorplan-check ci-logs clean FORCE
+.PHONY: signoff handoff check-abstract-cases picture synth floorplan pdn place cts global_route route eco finish gds early bench mutants check check-sdc check-slvt check-gating check-layout check-faults ci ci-bench ci-mutants ci-early ci-floorplan-check ci-logs clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
+cts: $(BUILD)/5_cts.odb
+global_route: $(BUILD)/5_global_route.odb
+route: $(BUILD)/6_route.odb
+eco: $(BUILD)/6_eco.odb
+finish: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 
 # content stamps
 # Each stamp lists the hashes of a stage's inputs and is rewritten only when
@@ -36,6 +44,12 @@ $(STAMPS)/synth.sha1: flow/synth.tcl design.json $(RTL)
 $(STAMPS)/floorplan.sha1: $(call stage_scripts,flow/floorplan.tcl) $(BUILD)/1_synth.v
 $(STAMPS)/pdn.sha1: $(call stage_scripts,flow/pdn.tcl) $(BUILD)/2_floorplan.odb
 $(STAMPS)/place.sha1: $(call stage_scripts,flow/place.tcl) $(BUILD)/3_pdn.odb
+$(STAMPS)/cts.sha1: $(call stage_scripts,flow/cts.tcl) $(BUILD)/4_place.odb
+$(STAMPS)/global_route.sha1: $(call stage_scripts,flow/global_route.tcl) $(BUILD)/5_cts.odb
+$(STAMPS)/route.sha1: $(call stage_scripts,flow/route.tcl) $(BUILD)/5_global_route.odb
+$(STAMPS)/eco.sha1: $(call stage_scripts,flow/eco.tcl) $(BUILD)/6_route.odb
+$(STAMPS)/finish.sha1: $(call stage_scripts,flow/finish.tcl) $(BUILD)/6_eco.odb
+$(STAMPS)/gds.sha1: flow/stream.py $(BUILD)/6_final.def
 $(STAMPS)/%.sha1: FORCE
 	@mkdir -p $(@D)
 	@sha1sum $(filter-out FORCE,$^) > $@.new
@@ -57,6 +71,24 @@ $(BUILD)/3_pdn.odb: $(STAMPS)/pdn.sha1
 $(BUILD)/4_place.odb: $(STAMPS)/place.sha1
 	$(call stage,place,$(OPENROAD) flow/place.tcl,4_place)
 
+$(BUILD)/5_cts.odb: $(STAMPS)/cts.sha1
+	$(call stage,cts,$(OPENROAD) flow/cts.tcl,5_cts)
+
+$(BUILD)/5_global_route.odb: $(STAMPS)/global_route.sha1
+	$(call stage,global_route,$(OPENROAD) flow/global_route.tcl,5_global_route)
+
+$(BUILD)/6_route.odb: $(STAMPS)/route.sha1
+	$(call stage,route,$(OPENROAD) flow/route.tcl,6_route)
+
+$(BUILD)/6_eco.odb: $(STAMPS)/eco.sha1
+	$(call stage,eco,$(OPENROAD) flow/eco.tcl,6_eco)
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/finish.sha1
+	$(call stage,finish,$(OPENROAD) flow/finish.tcl,6_finish)
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds.sha1
+	$(call stage,gds,klayout -zz -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ -r flow/stream.py,6_gds)
+
 # layout picture (doc/placed.png is a copy of this one)
 picture: $(BUILD)/4_place.odb
 	$(call stage,place,$(OPENROAD) flow/picture.tcl,picture)
@@ -71,6 +103,101 @@ bench:
 
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff/mutants
+
+# The whole sign-off: the command on the final layout, then the project's
+# own checks of the targets that it does not measure. Every step runs, and
+# the target fails when any of them fails.
+FINAL = $(BUILD)/6_final.odb
+OWN = build/own
+OWN_CHECKS = own-rules own-clock-tree own-idle-power own-gating own-slvt own-scan-shift \
+  own-reset-x own-floorplan own-faults
+.PHONY: $(OWN_CHECKS)
+
+signoff: $(BUILD)/6_final.gds $(FINAL) handoff
+	@mkdir -p $(OWN); failed=0; \
+	$(SIGNOFF) --out build/signoff/ttr 2>&1 | tee $(OWN)/signoff.log; \
+	[[ $${PIPESTATUS[0]} -eq 0 ]] || failed=$$((failed + 1)); \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(OWN)/$$check.log 2>&1; then echo "ok   $$check"; \
+	  else echo "FAIL $$check ($(OWN)/$$check.log)"; tail -n 15 $(OWN)/$$check.log | sed 's/^/     /'; failed=$$((failed + 1)); fi; \
+	done; \
+	grep -h '^SIGNOFF' $(OWN)/signoff.log; \
+	echo "$$failed of $(words $(OWN_CHECKS)) own checks and the sign-off run failed"; \
+	test $$failed -eq 0
+
+own-rules: $(FINAL)
+	DESIGN=$< $(OPENROAD) scripts/check_rules.tcl
+
+own-clock-tree: $(FINAL)
+	DESIGN=$< $(OPENROAD) scripts/check_clock_tree.tcl
+
+own-idle-power: $(FINAL)
+	scripts/idle_power.sh $< $(OWN)/idle_power
+
+own-gating: $(FINAL)
+	python3 scripts/gated_share.py $<
+
+own-slvt: $(FINAL)
+	python3 scripts/slvt_share.py $<
+
+own-scan-shift: $(FINAL)
+	SCAN_SHIFT_DIR=$(OWN)/scan_shift scripts/scan_shift.sh $< $(BUILD)/reports/place/scan_chains.rpt
+
+own-reset-x:
+	bash scripts/reset_x_check.sh
+
+own-floorplan: $(FINAL)
+	$(OPENROAD) flow/check_floorplan.tcl
+
+# Each own layout check must fail on a damaged copy of its input.
+own-faults: $(FINAL)
+	@mkdir -p $(OWN)/faults
+	if DESIGN=$< CHECK_DAMAGE=1 $(OPENROAD) scripts/check_rules.tcl > $(OWN)/faults/rules.log 2>&1; then cat $(OWN)/faults/rules.log; exit 1; fi
+	grep '^FAIL' $(OWN)/faults/rules.log
+	if DESIGN=$< CHECK_DAMAGE=1 $(OPENROAD) scripts/check_clock_tree.tcl > $(OWN)/faults/clock_tree.log 2>&1; then cat $(OWN)/faults/clock_tree.log; exit 1; fi
+	grep '^FAIL' $(OWN)/faults/clock_tree.log
+	if SCAN_SHIFT_DIR=$(OWN)/faults/scan_shift scripts/scan_shift.sh --fault $< $(BUILD)/reports/place/scan_chains.rpt > $(OWN)/faults/scan_shift.log 2>&1; then cat $(OWN)/faults/scan_shift.log; exit 1; fi
+	grep '^SCAN_SHIFT FAIL' $(OWN)/faults/scan_shift.log
+	if scripts/idle_power.sh --fault $< $(OWN)/faults/idle_power > $(OWN)/faults/idle_power.log 2>&1; then cat $(OWN)/faults/idle_power.log; exit 1; fi
+	grep 'FAIL' $(OWN)/faults/idle_power.log
+	if bash scripts/reset_x_check.sh --fault > $(OWN)/faults/reset_x.log 2>&1; then cat $(OWN)/faults/reset_x.log; exit 1; fi
+	grep '^RESET_X FAIL' $(OWN)/faults/reset_x.log
+	CHECK_DAMAGE=1 $(OPENROAD) flow/check_floorplan.tcl > $(OWN)/faults/floorplan.log 2>&1 && { cat $(OWN)/faults/floorplan.log; exit 1; } || grep '^FAIL' $(OWN)/faults/floorplan.log
+
+# hand-off views
+# Each view is written in an OpenROAD session of its own, and each Liberty
+# corner too, so that no corner's delays leak into the other's model.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_SCRIPTS = $(call stage_scripts,flow/handoff.tcl) scripts/check_abstract.py
+handoff_view = $(call stage,handoff,DESIGN=$(FINAL) OUT_DIR=$(HANDOFF) $(1) $(OPENROAD) flow/handoff.tcl,handoff_$(2))
+
+handoff: $(BUILD)/6_final.gds $(HANDOFF)/ttr.lef $(HANDOFF)/ttr.v $(HANDOFF)/ttr_pg.v $(HANDOFF)/ttr_func.sdc \
+  $(HANDOFF)/ttr_shift.sdc $(HANDOFF)/ttr.spef $(HANDOFF)/ttr_slow.lib $(HANDOFF)/ttr_fast.lib
+
+$(HANDOFF)/ttr.lef: $(FINAL) $(HANDOFF_SCRIPTS)
+	$(call handoff_view,VIEW=abstract,abstract)
+
+$(HANDOFF)/ttr.v $(HANDOFF)/ttr_pg.v &: $(FINAL) $(HANDOFF_SCRIPTS)
+	$(call handoff_view,VIEW=netlist,netlist)
+
+$(HANDOFF)/ttr.spef: $(FINAL) $(HANDOFF_SCRIPTS)
+	$(call handoff_view,VIEW=spef,spef)
+
+$(HANDOFF)/ttr_func.sdc $(HANDOFF)/ttr_shift.sdc: $(HANDOFF)/ttr_%.sdc: $(FINAL) $(HANDOFF)/ttr.spef $(HANDOFF_SCRIPTS)
+	$(call handoff_view,VIEW=sdc MODE=$* SPEF=$(HANDOFF)/ttr.spef,sdc_$*)
+
+$(HANDOFF)/ttr_slow.lib $(HANDOFF)/ttr_fast.lib: $(HANDOFF)/ttr_%.lib: $(FINAL) $(HANDOFF)/ttr.spef $(HANDOFF_SCRIPTS)
+	$(call handoff_view,VIEW=liberty CORNER=$* SPEF=$(HANDOFF)/ttr.spef,liberty_$*)
+
+# The abstract check must pass on the open case and fail on each bad one.
+ABSTRACT_CASES = covered merged near no_m7 polygon
+check-abstract-cases:
+	python3 scripts/check_abstract.py tests/cases/ttr_abstract_open.lef tests/cases/ttr_reserved_tracks.json
+	for name in $(ABSTRACT_CASES); do \
+	  if found=$$(python3 scripts/check_abstract.py tests/cases/ttr_abstract_$$name.lef tests/cases/ttr_reserved_tracks.json 2>&1); then \
+	    echo "$$found"; echo "ttr_abstract_$$name.lef passed"; exit 1; fi; \
+	  echo "$$found" | grep '^FAIL: '; \
+	done
 
 # own checks
 check: check-sdc check-slvt check-gating check-layout
@@ -100,21 +227,28 @@ check-faults: $(BUILD)/1_synth.v
 	grep '^FAIL: .* gated' $(FAULTS)/ungated.log
 
 # CI
-# The flow stages run in order. The checks after them only read the built
+# The bench and mutant runs need no layout, so they run beside the flow
+# stages, which run in order. The checks after them only read the built
 # files, so they run side by side with those files held as they are (-o).
 # Every step is counted, and after a failed stage the later steps count as
 # failed without running.
-CI_FLOW = ci-bench ci-mutants synth floorplan pdn place
-CI_CHECKS = ci-early ci-floorplan-check check-sdc check-slvt check-gating check-layout check-faults
+CI_BESIDE = ci-bench ci-mutants
+CI_FLOW = synth floorplan pdn place
+CI_CHECKS = ci-early ci-floorplan-check check-sdc check-slvt check-gating check-layout check-faults check-abstract-cases
 HELD = -o $(BUILD)/1_synth.v -o $(BUILD)/4_place.odb
 
 ci:
 	@mkdir -p build/ci; rm -f build/ci/*.status; broken=; \
+	for step in $(CI_BESIDE); do \
+	  ( start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then echo ok; else echo failed; fi > build/ci/$$step.status; \
+	    echo "$$step: $$(cat build/ci/$$step.status) ($$((SECONDS - start)) s)" ) & \
+	done; \
 	for step in $(CI_FLOW); do \
-	  if [[ -n "$$broken" && $$step != ci-* ]]; then echo "not run after $$broken" > build/ci/$$step.status; continue; fi; \
+	  if [[ -n "$$broken" ]]; then echo "not run after $$broken" > build/ci/$$step.status; continue; fi; \
 	  start=$$SECONDS; \
 	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then echo "ok" > build/ci/$$step.status; \
-	  else echo "failed" > build/ci/$$step.status; [[ $$step == ci-* ]] || broken=$$step; fi; \
+	  else echo "failed" > build/ci/$$step.status; broken=$$step; fi; \
 	  echo "$$step: $$(cat build/ci/$$step.status) ($$((SECONDS - start)) s)"; \
 	done; \
 	for step in $(CI_CHECKS); do \
@@ -126,7 +260,7 @@ ci:
 	  if $(MAKE) --no-print-directory $(HELD) ci-logs > build/ci/ci-logs.log 2>&1; then echo ok; else echo failed; fi > build/ci/ci-logs.status; \
 	else echo "not run after $$broken" > build/ci/ci-logs.status; fi; \
 	passed=0; failed=0; \
-	for step in $(CI_FLOW) $(CI_CHECKS) ci-logs; do \
+	for step in $(CI_BESIDE) $(CI_FLOW) $(CI_CHECKS) ci-logs; do \
 	  status=$$(cat build/ci/$$step.status); \
 	  if [[ $$status == ok ]]; then passed=$$((passed + 1)); echo "ok   $$step"; \
 	  else failed=$$((failed + 1)); echo "FAIL $$step: $$status (build/ci/$$step.log)"; \

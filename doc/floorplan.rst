@@ -347,6 +347,30 @@ net. Each chain gets a BUFx4 at its centre, and each run of 48 flops along the
 chain a BUFx2 at the run's centre, so a chain of 1,025 flops has 22 leaf
 buffers.
 
+Clock tree
+----------
+
+The eight root gates sit in one row at the core centre, 2 um apart, each
+with its enable flop in the row below. ``core_clk`` enters on the north edge
+and reaches them through the root tree, which also feeds the few ungated
+flops. Below each gate ``clock_tree_synthesis`` builds the section's own tree
+from LVT buffers (BUFx8, BUFx12 and BUFx16f), with leaf clusters of at most
+24 sinks within 50 um and levels balanced across the gates. The clock wires are
+estimated on M5 during the build, whose resistance is close to that of the
+M6 and M7 trunks, rather than with the platform's default of 51 ohm/um.
+
+The SRAM clock pins are taken off before the tree is built and joined to
+the nearest leaf net of their own section afterwards. Left on the tree, the
+twelve macros got a branch of their own that arrived well before the
+registers that feed them.
+
+After the tree the SDC is read again with the clocks propagated, so that the
+port budgets count from the built tree's mean arrival, and setup and hold
+are repaired. ``scan_en`` is left free during repair, so the scan paths get
+hold buffers for the shift mode as well. The global router gives clock nets
+that drive no register the M6 and M7 range only, which keeps every trunk
+on those two layers, while leaf nets use M2 to M7 like signals.
+
 Checks
 ------
 

@@ -222,6 +222,14 @@ over 90% of the core flops behind gates. In an idle block the clock toggles
 the trunk to the gates and those few flops. The gates' test enable is
 ``scan_en``.
 
+The clock tree has its own targets, which the requirements leave open: an
+insertion delay of at most 300 ps for ``core_clk`` at the slow corner, and a
+skew of at most 60 ps for ``core_clk`` and 80 ps for ``fabric_clk`` at each
+corner, over every register and SRAM clock pin. Larger figures still time
+correctly, because every path is timed with the propagated tree, but they
+cost hold buffers and idle power. ``scripts/check_clock_tree.tcl`` measures
+both.
+
 Crossings and resets
 --------------------
 

@@ -75,11 +75,11 @@ Runs
 Results
 -------
 
-At commit 8691854 all twelve runs pass. The workload gives 531.25 Mpps and a
-largest latency of 21 cycles. Line coverage is 99.5% (730 of 734) and branch
+At commit 526f14e all twelve runs pass. The workload gives 531.25 Mpps and a
+largest latency of 21 cycles. Line coverage is 99.2% (714 of 720) and branch
 coverage 98.9% (280 of 283). The mutant figures are given below. The
-gate-level check also ran on the synthesized netlist of run 03's RTL
-(67f57bb) with every start state, and all twelve runs passed there.
+gate-level runs of ``signoff`` on the synthesized and final netlists are
+reported with the sign-off run in ``runs/``.
 
 The lines not reached are the default arms of two state machines
 (``ttr_ahb_slave.sv`` and ``ttr_core_access.sv``), which no input can reach,
@@ -90,14 +90,14 @@ after a core reset, and ``core_reset_access`` has not produced one.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Mutants at the working tree of 2026-12-25 are caught 27 of 30 times over all
-modules and 19 of 20 times in control logic, against bars of 26 and 14. That
-run used ``ttr_regfile.sv`` as of a10b6ec, because the current file cannot
-yet go through the check. Its VTEP address write (a part-select at
-128·entry + 32·word) comes out of Yosys in a form that Verilator simulates
-differently, so with no mutant on every tunnel packet of the workload ends as
-a VTEP exception and the check stops. Yosys's own equivalence check
-(``equiv_simple`` and ``equiv_induct``) finds the two files equal.
+At commit 526f14e the mutants are caught 27 of 30 times over all modules
+and 19 of 20 times in control logic, against bars of 26 and 14. Before that
+commit the check could not start: the VTEP address write, a part-select at
+128·entry + 32·word, came out of Yosys in a form that Verilator simulated
+differently, so with no mutant on every tunnel packet of the workload ended
+as a VTEP exception. The write now decodes entry and word with constant
+selects, and Yosys's equivalence check (``equiv_simple`` and
+``equiv_induct``) finds the whole design equal to the one before.
 
 The three survivors over all modules and the one in control logic cannot
 change a port in any legal operation. Each is reached by a directed case, so
@@ -152,6 +152,55 @@ the previous draw, is not drawn now. It changes only when the shared
 high-word capture loads, and every high word stays zero until a counter
 passes 2^32 events, far beyond any run of the bench.
 
+Checks on the layout
+--------------------
+
+These scripts cover what ``signoff`` does not measure. ``make signoff`` runs
+each on the final database and ``own-faults`` runs each once on a damaged
+input, where it must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - script
+     - what it holds
+     - damaged input
+   * - ``scripts/check_rules.tcl``
+     - clock nets above the last buffer level only on M6 and M7 (lower
+       layers only within 2 um of a pin of the net), one free site beside
+       every pin-dense cell, no shape of any net on a reserved M6 or M7 track
+     - a trunk wire on M3, a wire on a reserved track, a cell moved against
+       a padded flop
+   * - ``scripts/check_clock_tree.tcl``
+     - insertion delay and skew of each clock at each corner, per root gate
+       too, against the targets in ``doc/spec.rst``
+     - one sink behind twelve BUFx2; the placed database with no tree
+   * - ``scripts/idle_power.sh``
+     - idle standard-cell power at most 15% of full load, from the workload
+       run's load and idle windows mapped onto the flops by name
+     - load activity used for idle; every gate held open; a cut dump
+   * - ``scripts/scan_shift.sh``
+     - a pattern shifted through all 16 chains of the layout's netlist in
+       Icarus, with each chain's length and inversion from its own trace
+     - SI pins of two flops in two chains swapped
+   * - ``scripts/reset_x_check.sh``
+     - no control output unknown or active after both resets at 16 ns, from
+       an all-unknown start, in Icarus
+     - the queue head's valid bit left without reset
+   * - ``scripts/gated_share.py``, ``scripts/slvt_share.py``
+     - at least 90% of core flops behind a root gate; at most 28% SLVT
+     - every flop on the free clock; every cell SLVT
+   * - ``flow/check_floorplan.tcl``
+     - utilization, aspect, macro places and orientation, keep-outs, pin
+       sides, chains, padding, reserved tracks on the placed database
+     - a flipped macro, a cut chain, a supply wire on a reserved track
+
+The latency bound is the bench's ``FIGURE latency_cycles``, which
+``signoff`` holds to 26 cycles as a goal, so no own script repeats it. The
+SDC sets no slew limit on clock paths, so no clock-slew script is needed;
+``signoff`` holds clock pins to its own 60 ps.
+
 Weak points
 -----------
 
@@ -165,13 +214,17 @@ Weak points
   interface document. A behavioural stand-in used to check the bench's own
   mechanics was built from the same model, so it does not check that
   reading.
-- Gate-level runs on the final netlist and the scan shift simulation have
-  not run yet.
-- The four-state reset check (``scripts/reset_x_check.sh`` with
-  ``tests/cases/ttr_reset_x_tb.sv``) does not run yet. Icarus 13 stops at
-  assignments to loop-indexed part-selects of packed arrays in
-  ``ttr_parser.sv`` and ``ttr_walker.sv`` ("Array index expressions must be
-  constant here"), which Verilator and Yosys accept. Those loops need
-  generate blocks before the check can run. Its fault mode (``--fault``,
-  the queue head's valid bit left without reset) is written but has not been
-  seen to fail, because the build stops first.
+- The four-state reset check holds both resets once, core first, with
+  idle inputs, so ``s_tready`` rising after the sweep is not reached there.
+- The scan shift simulation runs in Icarus on the cell models without
+  delays, so it checks chain order and inversion, not chain hold timing,
+  which is left to the timing analysis of the shift mode. It shifts in and
+  out only and has no capture cycle.
+- During shift the SRAM chip and write enables follow the scan data,
+  because the wrappers do not gate them with ``scan_en``, so a tester's
+  shift writes random rows into all twelve macros (the Icarus models print
+  184 such writes). The tables are cleared by the sweep after the next core
+  reset, so this costs power during test, not function.
+- Idle and full-load power come from RTL activity mapped onto the layout's
+  flops, at the slow corner with placement parasitics, not from a gate-level
+  simulation.

@@ -79,3 +79,13 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - not read
      - -
      - 48,985
+   * - 05 queue head and clock tree
+     - 526f14e
+     - global route
+     - 61,071 synthesized
+     - -7.7 placed; 0.0 after tree and at global route
+     - -0.008 placed; 0
+     - +5.0
+     - 0
+     - -
+     - 49,065

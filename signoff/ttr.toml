@@ -114,3 +114,14 @@ reason = "request payload, held stable by the fabric side while req is high"
 scheme = "qualified"
 from = ["ack_rdata", "ack_error", "result_data"]
 reason = "read data and error flag, held stable by the core side while ack is high"
+
+# Inputs that the interface leaves unread.
+[[allow]]
+what = "unread_input"
+names = ["s_tuser[57]", "s_tuser[58]", "s_tuser[59]", "s_tuser[60]", "s_tuser[61]", "s_tuser[62]", "s_tuser[63]"]
+reason = "s_tuser[63:57] are reserved and ignored by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats SEQ as NONSEQ and BUSY as IDLE, so only htrans[1] decides whether a transfer starts"

@@ -1,0 +1,180 @@
+# Rivanna-TTR clock tree
+source flow/setup.tcl
+source flow/rules.tcl
+
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/ttr"}]
+set report_dir $build_dir/reports/cts
+file mkdir $report_dir
+
+read_db $build_dir/4_place.odb
+read_mode_sdc func
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# root gates at the core centre
+# The section gates and their enable flops form one cluster at the centre,
+# so the trunk from the north pin is short and the same for every section.
+# Each enable flop sits in the row next to its gate.
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set row_height [expr {round(0.270 * $dbu)}]
+set gates [lsort [lmap inst [$block getInsts] {
+  expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]]
+set gate_pitch [expr {round(2.0 * $dbu)}]
+set column 0
+foreach gate $gates {
+  set x [expr {$centre_x + ($column - [llength $gates] / 2) * $gate_pitch}]
+  $gate setLocation $x $centre_y
+  $gate setPlacementStatus PLACED
+  set enable_net [[$gate findITerm ENA] getNet]
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set flop [$iterm getInst]
+      $flop setLocation $x [expr {$centre_y - $row_height}]
+      $flop setPlacementStatus PLACED
+    }
+  }
+  incr column
+}
+puts "[llength $gates] root gates placed at the core centre"
+
+# SRAM clock pins
+# The tree builder would give the macros a tree of their own, clocked well
+# ahead of the registers around them. Their clock pins are taken off before
+# the tree is built and joined to the nearest leaf of their section's tree
+# afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend macro_clocks [list $inst [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+puts "[llength $macro_clocks] SRAM clock pins taken off the tree"
+
+# clock tree
+# The clock wires are estimated on M5, whose resistance is near that of the
+# M6 and M7 trunks, rather than the platform's 51 ohm/um. Against leaf
+# clusters of 16 sinks within 40 um on BUFx4 to BUFx12, clusters of 24
+# within 50 um on BUFx8 to BUFx16f cut the largest insertion delay from
+# 494 to 418 ps and the clock buffers from 1,246 to 865 on the placed block.
+set_wire_rc -clock -layer M5
+ttr_apply_padding
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 50 \
+  -balance_levels \
+  -repair_clock_nets \
+  -apply_ndr none
+
+# SRAM clock pins onto the leaves
+# The leaf buffer nearest to the macro's clock pin, among those fed from the
+# macro's own section net, takes the pin.
+proc leaf_drivers {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    set flops 0
+    set next {}
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      } elseif {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
+        incr flops
+      }
+    }
+    if {$flops > 0} {
+      lappend leaves $current
+    }
+    lappend queue {*}$next
+  }
+  return $leaves
+}
+
+foreach item $macro_clocks {
+  lassign $item inst net_name
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] ok pin_x pin_y
+  set best "NULL"
+  set best_distance 0
+  foreach leaf [leaf_drivers [$block findNet $net_name]] {
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no leaf of $net_name found for [$inst getName]"
+  }
+  $pin connect $best
+  puts [format "%-40s on %-36s %6.1f um from its driver" [$inst getName] [$best getName] \
+    [expr {double($best_distance) / $dbu}]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+ttr_apply_padding
+detailed_placement
+
+# constraints with the tree
+# The port budgets count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_mode_sdc func
+# Repair also sees the shift paths, scan-in to scan-in, which need hold at
+# the fast corner as much as the functional ones.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $report_dir/skew_before_repair.rpt
+report_wns -digits 1 > $report_dir/wns_before_repair.rpt
+report_tns -digits 1 >> $report_dir/wns_before_repair.rpt
+puts [exec cat $report_dir/wns_before_repair.rpt]
+
+# timing repair
+# The SRAMs need about 50 ps of hold on every input, at both corners.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 20
+ttr_apply_padding
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $build_dir/5_cts.odb
+
+# reports
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $report_dir/skew.rpt
+report_clock_latency -include_internal_latency -digits 1 > $report_dir/latency.rpt
+report_wns -digits 1 > $report_dir/wns.rpt
+report_tns -digits 1 >> $report_dir/wns.rpt
+report_worst_slack -min -digits 1 >> $report_dir/wns.rpt
+puts [exec cat $report_dir/wns.rpt]
+puts [exec cat $report_dir/skew.rpt]
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > $report_dir/worst_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > $report_dir/worst_hold.rpt
+tee -file $report_dir/utilization.rpt report_design_area

@@ -1,0 +1,127 @@
+# Rivanna-TTR timing and port ECO on the routed database
+source flow/setup.tcl
+source flow/rules.tcl
+
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/ttr"}]
+set report_dir $build_dir/reports/eco
+file mkdir $report_dir
+
+read_db $build_dir/6_route.odb
+set block [ord::get_db_block]
+
+# unique names
+# The buffers of the scan-enable tree have the names of the nets that they
+# drive, which neither a Verilog netlist nor a SPEF name map can hold, so each
+# such instance takes a suffix.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename ${name}_buffer
+    incr renamed
+  }
+}
+puts "$renamed instances renamed apart from nets"
+
+set ::clock_tree_built 1
+read_mode_sdc func
+# Repair also sees the shift paths, as in the earlier stages.
+unset_case_analysis [get_ports scan_en]
+ttr_clock_trunk_layers
+
+# parasitics of the routed wires
+# The platform has one set of extraction rules, which serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $report_dir/6_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $report_dir/6_route.spef
+}
+report_wns -digits 1 > $report_dir/wns_before.rpt
+report_tns -digits 1 >> $report_dir/wns_before.rpt
+report_worst_slack -min -digits 1 >> $report_dir/wns_before.rpt
+puts [exec cat $report_dir/wns_before.rpt]
+
+# Cells as they are before the ECO, so that only what it adds or moves is
+# legalized and rerouted.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+
+# port buffers
+# Every port meets a buffer, so the block's pins see one known load and one
+# known driver whatever the logic behind them.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# repair
+repair_design
+repair_timing -setup -setup_margin 10 -max_utilization 70
+repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 5
+
+# legalization of new and resized cells
+# Unchanged cells are locked so that the legalizer moves only the ECO's own.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+    lassign [dict get $before $name] master x y orient
+    if {$master eq [$inst getMaster]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+ttr_apply_padding
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every net with a new, resized or moved cell is routed again.
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "$changed cells added, resized or moved; [dict size $touched] nets routed again"
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+write_db $build_dir/6_eco.odb
+
+# timing after the ECO, with fresh extraction
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $report_dir/6_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $report_dir/6_eco.spef
+}
+report_wns -digits 1 > $report_dir/wns.rpt
+report_tns -digits 1 >> $report_dir/wns.rpt
+report_worst_slack -min -digits 1 >> $report_dir/wns.rpt
+puts [exec cat $report_dir/wns.rpt]
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > $report_dir/worst_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > $report_dir/worst_hold.rpt

@@ -1,0 +1,61 @@
+# Rivanna-TTR global routing and repair
+source flow/setup.tcl
+source flow/rules.tcl
+
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/ttr"}]
+set report_dir $build_dir/reports/global_route
+file mkdir $report_dir
+
+read_db $build_dir/5_cts.odb
+set ::clock_tree_built 1
+read_mode_sdc func
+# Repair also sees the shift paths, scan-in to scan-in, which need hold at
+# the fast corner as much as the functional ones.
+unset_case_analysis [get_ports scan_en]
+
+# layers
+# Signals on M2 to M7, clock trunks on M6 and M7. The reserved M6 and M7
+# tracks are obstructions in the database, so neither router uses them.
+ttr_clock_trunk_layers
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# global route
+pin_access
+tee -file $report_dir/global_route.rpt [list global_route \
+  -congestion_iterations 100 \
+  -congestion_report_file $report_dir/congestion.rpt \
+  -verbose]
+
+# repair with global-route parasitics
+# Each repair is followed by legalization with the padding and an
+# incremental global route of the nets it touched.
+estimate_parasitics -global_routing
+report_wns -digits 1 > $report_dir/wns_global_route.rpt
+report_tns -digits 1 >> $report_dir/wns_global_route.rpt
+report_worst_slack -min -digits 1 >> $report_dir/wns_global_route.rpt
+puts [exec cat $report_dir/wns_global_route.rpt]
+ttr_apply_padding
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# antennas
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_wns -digits 1 > $report_dir/wns_repaired.rpt
+report_tns -digits 1 >> $report_dir/wns_repaired.rpt
+report_worst_slack -min -digits 1 >> $report_dir/wns_repaired.rpt
+puts [exec cat $report_dir/wns_repaired.rpt]
+write_db $build_dir/5_global_route.odb
