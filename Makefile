@@ -24,7 +24,7 @@ stage_scripts = $(1) $(sort $(filter-out $(1),$(wildcard $(shell grep -ho 'flow/
 # A stage writes its log under $(LOGS), and the last lines are printed when it fails.
 stage = mkdir -p $(LOGS) $(REPORTS)/$(1) && { $(2) > $(LOGS)/$(3).log 2>&1 || { tail -n 40 $(LOGS)/$(3).log; exit 1; }; }
 
-.PHONY: signoff handoff check-abstract-cases picture synth floorplan pdn place cts global_route route eco finish gds early bench mutants check check-sdc check-slvt check-gating check-layout check-faults ci ci-bench ci-mutants ci-early ci-floorplan-check ci-logs clean FORCE
+.PHONY: signoff handoff check-abstract-cases picture picture-routed synth floorplan pdn place cts global_route route eco finish gds early bench mutants check check-sdc check-slvt check-gating check-layout check-faults ci ci-bench ci-mutants ci-early ci-floorplan-check ci-logs clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -81,6 +81,7 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.sha1
 	$(call stage,route,$(OPENROAD) flow/route.tcl,6_route)
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha1
+	$(call stage,eco,$(OPENROAD) flow/eco_extract.tcl,6_eco_extract)
 	$(call stage,eco,$(OPENROAD) flow/eco.tcl,6_eco)
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/finish.sha1
@@ -92,7 +93,12 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.sha1
 # layout picture (doc/placed.png is a copy of this one)
 picture: $(BUILD)/4_place.odb
 	$(call stage,place,$(OPENROAD) flow/picture.tcl,picture)
-	klayout -zz -r scripts/render_layout.py -rd def_file=$(REPORTS)/place/4_place.def -rd png_file=$(REPORTS)/place/placed.png
+	klayout -zz -r scripts/render_layout.py -rd def_file=$(REPORTS)/4_place.def -rd png_file=$(REPORTS)/place/placed.png
+
+# The routed block is drawn before fill, which would cover every free site.
+picture-routed: $(BUILD)/6_eco.odb
+	$(call stage,eco,PICTURE_STAGE=6_eco $(OPENROAD) flow/picture.tcl,picture_routed)
+	klayout -zz -r scripts/render_layout.py -rd def_file=$(REPORTS)/6_eco.def -rd png_file=$(REPORTS)/eco/routed.png
 
 # sign-off
 early: $(BUILD)/4_place.odb

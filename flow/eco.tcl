@@ -6,34 +6,15 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 set report_dir $build_dir/reports/eco
 file mkdir $report_dir
 
-read_db $build_dir/6_route.odb
+read_db $build_dir/6_eco_input.odb
 set block [ord::get_db_block]
-
-# unique names
-# The buffers of the scan-enable tree have the names of the nets that they
-# drive, which neither a Verilog netlist nor a SPEF name map can hold, so each
-# such instance takes a suffix.
-set renamed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$block findNet $name] ne "NULL"} {
-    $inst rename ${name}_buffer
-    incr renamed
-  }
-}
-puts "$renamed instances renamed apart from nets"
-
 set ::clock_tree_built 1
 read_mode_sdc func
 # Repair also sees the shift paths, as in the earlier stages.
 unset_case_analysis [get_ports scan_en]
 ttr_clock_trunk_layers
 
-# parasitics of the routed wires
-# The platform has one set of extraction rules, which serves both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $report_dir/6_route.spef
+# parasitics of the routed wires, from flow/eco_extract.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $report_dir/6_route.spef
 }
@@ -105,13 +86,31 @@ foreach net [dict values $touched] {
   }
 }
 puts "$changed cells added, resized or moved; [dict size $touched] nets routed again"
+
+# The database still holds every net's global route from the routing stage,
+# and the detailed router routes each net that has one. Only the touched nets
+# keep theirs, renewed by the incremental global route; every other net
+# keeps its wires and is not routed again.
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]]} {
+    $net clearGuides
+  }
+}
 global_connect
 global_route -end_incremental
+set guided 0
+foreach net [dict values $touched] {
+  if {[llength [$net getGuides]] > 0} {
+    incr guided
+  }
+}
+puts "$guided of [dict size $touched] touched nets have a global route"
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 write_db $build_dir/6_eco.odb
 
-# timing after the ECO, with fresh extraction
+# timing after the ECO, with fresh extraction once the database is written
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $report_dir/6_eco.spef
 foreach corner {slow fast} {
