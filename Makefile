@@ -90,7 +90,7 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/finish
 $(BUILD)/6_final.gds: $(STAMPS)/gds.sha1
 	$(call stage,gds,klayout -zz -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ -r flow/stream.py,6_gds)
 
-# layout picture (doc/placed.png is a copy of this one)
+# layout pictures (doc/layout.png is a copy of the routed one)
 picture: $(BUILD)/4_place.odb
 	$(call stage,place,$(OPENROAD) flow/picture.tcl,picture)
 	klayout -zz -r scripts/render_layout.py -rd def_file=$(REPORTS)/4_place.def -rd png_file=$(REPORTS)/place/placed.png

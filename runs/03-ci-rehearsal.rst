@@ -57,7 +57,7 @@ between two values prepared a cycle early, so that ``desc_ready`` drives only
 a 2:1 select, and read data registered in the address phase. Neither is done
 yet, so the placement target of -47 ps is met in run 02 but not here.
 
-The picture ``doc/placed.png`` is this run's placed database (``make
+The picture ``doc/placed.png`` committed then was this run's placed database (``make
 picture``). Cells crowd the west half, where the input, parser, shifter and
 walker sit, and fill the channels between the tunnel macros. The strips
 north and south of the walker are nearly empty.

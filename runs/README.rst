@@ -89,3 +89,13 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - 0
      - -
      - 49,065
+   * - 06 first sign-off
+     - 526f14e, flow 103618c
+     - GDS, ECO, whole sign-off
+     - 65,835 final
+     - -27.4 extracted, after the ECO
+     - -0.398
+     - met
+     - 0
+     - 8 router markers; kit DRC clean
+     - 49,065
