@@ -105,7 +105,11 @@ foreach net [dict values $touched] {
   }
 }
 puts "$guided of [dict size $touched] touched nets have a global route"
-detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+# The router stops after the guide-tile iterations. On run 06 the markers
+# fell to 8 by the sixth iteration and then rose again, to over 200, as the
+# stubborn-tile iterations ripped up larger regions around the fixed wires
+# of the untouched nets.
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 6 -verbose 1
 
 write_db $build_dir/6_eco.odb
 
