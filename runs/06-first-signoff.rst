@@ -95,14 +95,25 @@ Sign-off
 --------
 
 ``signoff run signoff/ttr.toml --record`` ran whole on run 06's final
-database and GDS (flow 103618c), in both modes and at the slow, typical and
+database and GDS (flow a54c2d1), in both modes and at the slow, typical and
 fast corners.
 
-@@VERDICT@@
+The run ended ``SIGNOFF FAIL``. It read the pending list as it stood
+before the run, whose rows were written for a flow that stopped at
+placement, so ``structure``, ``antenna``, ``crossings``, ``equiv``,
+``gatesim``, ``placement``, ``grid``, ``macros``, ``rtl``, ``drc``,
+``corners``, ``sdc``, ``constrained``, ``exceptions`` and ``record`` failed
+only on the rule that a pending row under which nothing fails must go.
+Each of them passed its own items. Those rows are removed, and the real
+misses now stand in ``signoff/pending``. The run has not been repeated
+with the new list, so the verdict it would give (OPEN, if the figures hold)
+is not shown here. ``--record`` wrote the run's figures to
+``runs/signoff.csv``.
 
 Passed: lock, design, bench, coverage, mutants, gatesim (synthesized and
 final netlists, 24 items), size, equiv, rtl, structure, crossings,
-placement, macros, grid, corners, drc and goals. The drc check ran the
+placement, macros, grid, corners, drc, sdc, constrained, exceptions and
+goals, apart from the stale pending rows above. The drc check ran the
 kit's deck on 118 of the die's 588 windows; 52,964 markers lie in 15 rules
 that stock blocks break too and are not judged. Antenna is not applicable,
 since ASAP7 has no antenna rules. Shift mode meets setup and hold, and hold
@@ -122,6 +133,13 @@ Failed, each listed in ``signoff/pending`` with its figure::
                 not found)
     lvs         3 shorts: net9148 to s_tdata[223], _35549_ to net11050,
                 _34641_ to net11066
+    routing     8 markers on M2 and M3 near the west pins: end-of-line
+                keep-out and spacing, shorts net9148 to s_tdata[223] and
+                _34641_ to net11066
+    clocks      slew/func/TT: 165.83 ps (at most 60), command_data[68]/CLK;
+                92 of 15772 pins over
+                port_skew/func/SS/core_clk: 0.13009 ns (at most 0.047059),
+                result_data[230]/CLK at 0.4123, mean 0.2822
 
 The ``desc_data`` head flops are named after the port that they drive.
 Before the ECO the flop's output net was the port net itself; the ECO's

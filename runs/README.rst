@@ -90,7 +90,7 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - -
      - 49,065
    * - 06 first sign-off
-     - 526f14e, flow 103618c
+     - 526f14e, flow a54c2d1
      - GDS, ECO, whole sign-off
      - 65,835 final
      - -27.4 extracted, after the ECO

@@ -20,9 +20,10 @@ channels between the macro pairs carry the compare logic.
 
 **Status.** Not signed off. The full design has been taken from RTL to a routed,
 filled GDS, and `signoff run` has run whole on it once, in both modes and at
-every corner (run 06, RTL 526f14e, flow 103618c). Its verdict stands in
-`runs/06-first-signoff.rst`, and every miss is listed in `signoff/pending`
-with its figure and below. The figures in the table come from run 06 unless
+every corner (run 06, RTL 526f14e, flow a54c2d1). It ended SIGNOFF FAIL,
+partly on pending rows that the run had outgrown; `runs/06-first-signoff.rst`
+gives the details, and every real miss is listed in `signoff/pending` with
+its figure and below. The run has not been repeated with the new list. The figures in the table come from run 06 unless
 the row names another source.
 
 | target | limit | measured | from |
@@ -41,7 +42,7 @@ the row names another source.
 | idle power / full load | 15% | 3.2% (1.243 of 38.377 mW, standard cells, SS, placement parasitics) | run 06, `scripts/idle_power.sh` |
 | core flops behind clock gates | 90% | 99.3% (15,283 of 15,386) | run 06, `scripts/gated_share.py` |
 | three manufacturability rules after the last ECO | held | padding and reserved tracks held; 113 clock trunk segments below M6 | run 06, `scripts/check_rules.tcl` |
-| DRC, LVS | clean | DRC clean by the kit deck on 118 of 588 windows; LVS 3 shorts | run 06 sign-off |
+| DRC, LVS, routing | clean | kit DRC clean on 118 of 588 windows; 8 router markers and 3 LVS shorts after the ECO | run 06 sign-off |
 | no control output unknown after reset | met | met in Icarus from an all-unknown start | `scripts/reset_x_check.sh` at 526f14e |
 
 The block is one flat level, so flat timing across a hierarchy does not
@@ -61,8 +62,8 @@ change needs a reason from a report, a review or a failing test.
 Closed: the function (bench, coverage, 27 of 30 and 19 of 20 mutants,
 gate-level runs on the synthesized and final netlists, equivalence, the
 RTL comparison, structure, crossings), the packet rate and latency, the
-outline, placement, macros, grid, DRC, hold in every mode, the SLVT and
-gated shares, idle power, scan shift and the four-state reset check. CI
+outline, placement, macros, grid, DRC, the constraints and exceptions,
+hold in every mode, the SLVT and gated shares, idle power, scan shift and the four-state reset check. CI
 passed 15 of 15 steps in a clean clone of 103618c in about 25 minutes.
 
 Open, each with its figure in `signoff/pending`:
@@ -76,12 +77,16 @@ Open, each with its figure in `signoff/pending`:
   so 128 nets lose part of their parasitics and the power run stops. The
   IR drop is therefore not measured on the layout; the hand estimate is
   0.83% (`doc/floorplan.rst`).
-- LVS: 3 shorts at the markers that the ECO's detailed routing left after
-  six iterations.
+- Routing and LVS: 8 router markers on M2 and M3 beside the new input
+  buffers at the west pins, with 3 shorts that LVS finds too, left by the
+  ECO's detailed routing after six iterations.
 - Clock trunk layers: 113 trunk segments run below M6 more than 2 um from a
   pin, where the detailed router left the global router's clock range.
-- Clock tree targets: insertion 389 ps against 300 ps and core skew 81 ps
-  against 60 ps. Timing still closes with the propagated tree.
+- Clock tree: 92 clock pins have a slew over `signoff`'s 60 ps at the
+  typical corner (worst 166 ps), and `result_data[230]`, which drives
+  `scan_out[12]`, is clocked 130 ps after the mean of the port registers.
+  The tree's own targets are missed too: insertion 389 ps against 300 ps
+  and core skew 81 ps against 60 ps.
 - The scan-enable tree's buffers are named like their nets in
   `flow/scan.tcl`; the ECO renames them. The cause is left in place so that
   the layout of run 06 rebuilds from the committed flow.
