@@ -155,7 +155,8 @@ own-reset-x:
 own-floorplan: $(FINAL)
 	$(OPENROAD) flow/check_floorplan.tcl
 
-# Each own layout check must fail on a damaged copy of its input.
+# Each own layout check must fail on a damaged copy of its input. The idle
+# power script plants its four faults itself and passes when each one fails.
 own-faults: $(FINAL)
 	@mkdir -p $(OWN)/faults
 	if DESIGN=$< CHECK_DAMAGE=1 $(OPENROAD) scripts/check_rules.tcl > $(OWN)/faults/rules.log 2>&1; then cat $(OWN)/faults/rules.log; exit 1; fi
@@ -164,8 +165,8 @@ own-faults: $(FINAL)
 	grep '^FAIL' $(OWN)/faults/clock_tree.log
 	if SCAN_SHIFT_DIR=$(OWN)/faults/scan_shift scripts/scan_shift.sh --fault $< $(BUILD)/reports/place/scan_chains.rpt > $(OWN)/faults/scan_shift.log 2>&1; then cat $(OWN)/faults/scan_shift.log; exit 1; fi
 	grep '^SCAN_SHIFT FAIL' $(OWN)/faults/scan_shift.log
-	if scripts/idle_power.sh --fault $< $(OWN)/faults/idle_power > $(OWN)/faults/idle_power.log 2>&1; then cat $(OWN)/faults/idle_power.log; exit 1; fi
-	grep 'FAIL' $(OWN)/faults/idle_power.log
+	scripts/idle_power.sh --fault $< $(OWN)/faults/idle_power > $(OWN)/faults/idle_power.log 2>&1 || { cat $(OWN)/faults/idle_power.log; exit 1; }
+	test $$(grep -c 'failed as it must' $(OWN)/faults/idle_power.log) -eq 4
 	if bash scripts/reset_x_check.sh --fault > $(OWN)/faults/reset_x.log 2>&1; then cat $(OWN)/faults/reset_x.log; exit 1; fi
 	grep '^RESET_X FAIL' $(OWN)/faults/reset_x.log
 	CHECK_DAMAGE=1 $(OPENROAD) flow/check_floorplan.tcl > $(OWN)/faults/floorplan.log 2>&1 && { cat $(OWN)/faults/floorplan.log; exit 1; } || grep '^FAIL' $(OWN)/faults/floorplan.log

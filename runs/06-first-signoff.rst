@@ -177,6 +177,12 @@ The project's own checks on the same database:
    * - ``scripts/check_abstract.py`` (in ``make handoff``)
      - PASS: 638 M6 and 873 M7 reserved tracks open in the LEF abstract
 
-The fault modes of these scripts (``make own-faults``) were not run on this
-database; each was seen to fail on its damaged input while it was written.
+``make own-faults`` ran on the same database. The damaged rule check
+failed on all three rules, the damaged clock tree on six findings, the scan
+shift with one chain pair swapped on 2 of 16 chains, and all four planted
+idle-power faults failed as they must. The make rule had the idle-power
+fault mode inverted (that script passes when its own faults fail), which
+stopped the target there; after the rule was corrected, the reset and
+floorplan fault runs were run by hand and failed as they must (404 unknown
+or active outputs; 4 floorplan findings).
 
