@@ -1,4 +1,4 @@
-# Rivanna-TTR timing and port ECO on the routed database
+# Rivanna-TTR timing ECO on the routed database
 source flow/setup.tcl
 source flow/rules.tcl
 
@@ -31,11 +31,6 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-
-# port buffers
-# Every port meets a buffer, so the block's pins see one known load and one
-# known driver whatever the logic behind them.
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # repair
 repair_design

@@ -11,14 +11,15 @@ read_db $build_dir/6_route.odb
 set block [ord::get_db_block]
 
 # unique names
-# The buffers of the scan-enable tree have the names of the nets that they
-# drive, which neither a Verilog netlist nor a SPEF name map can hold, so each
-# such instance takes a suffix.
+# SPEF joins net and instance names with a colon, so an instance with the
+# name of a net makes its parasitics unreadable. The placement stage renames
+# the registers behind the port buffers, and any such instance that repair
+# has made since takes a suffix here.
 set renamed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$block findNet $name] ne "NULL"} {
-    $inst rename ${name}_buffer
+  if {[$block findNet [string map {\\[ [ \\] ]} $name]] ne "NULL"} {
+    $inst rename ${name}_cell
     incr renamed
   }
 }

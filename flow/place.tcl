@@ -23,6 +23,29 @@ global_placement -routability_driven -timing_driven -density 0.55
 ttr_stitch_scan $report_dir/scan_chains.rpt
 puts [exec cat $report_dir/scan_chains.rpt]
 
+# port buffers
+# Every port that switches meets a buffer, so the pins see one known load and
+# one known driver. They go in here rather than on the routed block, where
+# run 06 added them by ECO and lost 36 ps on input and output paths.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# A register that drove an output port keeps the port's name, and once a
+# buffer stands between them the port net has that name too. SPEF joins net
+# and instance names with a colon, so the register takes a suffix.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet [string map {\\[ [ \\] ]} $name]] eq "NULL"} {
+    continue
+  }
+  if {![regsub {(\\\[[0-9]+\\\])$} $name {_reg\1} new_name]} {
+    set new_name ${name}_reg
+  }
+  $inst rename $new_name
+  incr renamed
+}
+puts "$renamed registers renamed apart from port nets"
+
 # electrical repair and legalization
 estimate_parasitics -placement
 repair_design

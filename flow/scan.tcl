@@ -227,7 +227,7 @@ proc ttr_scan_enable_tree {index chain} {
   set root [[$block findBTerm scan_en] getNet]
   set run_length 48
 
-  set trunk [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "scan_en_chain_$index"]
+  set trunk [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "scan_en_buffer_$index"]
   set trunk_net [odb::dbNet_create $block "scan_en_chain_$index"]
   [$trunk findITerm A] connect $root
   [$trunk findITerm Y] connect $trunk_net
@@ -236,7 +236,7 @@ proc ttr_scan_enable_tree {index chain} {
   for {set first 0} {$first < [llength $chain]} {incr first $run_length} {
     set run [lrange $chain $first [expr {$first + $run_length - 1}]]
     set name "scan_en_leaf_${index}_[expr {$first / $run_length}]"
-    set leaf [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $name]
+    set leaf [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] ${name}_buffer]
     set leaf_net [odb::dbNet_create $block $name]
     [$leaf findITerm A] connect $trunk_net
     [$leaf findITerm Y] connect $leaf_net
