@@ -58,25 +58,34 @@ puts "[llength $macro_clocks] SRAM clock pins taken off the tree"
 
 # clock tree
 # The clock wires are estimated on M5, whose resistance is near that of the
-# M6 and M7 trunks, rather than the platform's 51 ohm/um. Against leaf
-# clusters of 16 sinks within 40 um on BUFx4 to BUFx12, clusters of 24
-# within 50 um on BUFx8 to BUFx16f cut the largest insertion delay from
-# 494 to 418 ps and the clock buffers from 1,246 to 865 on the placed block.
+# M6 and M7 trunks, rather than the platform's 51 ohm/um.
+# The leaves route on M2 to M4, and on run 06 leaf nets of 24 sinks up to
+# 50 um across reached 168 ps of slew at the slow corner once routed,
+# against 60 ps allowed at the typical corner. Clusters of 12 sinks within
+# 25 um kept every sink under 45 ps on the placed block with M3 wire values,
+# for 1,575 clock buffers instead of 865. Dummy loads are left out: the tree
+# builder hung large inverters (CKINVDCx20) on trunk nets for balance, which
+# gave one trunk net 400 ps of slew, and a trunk net with such a load counts
+# as a leaf for the global router, so it lost its M6 and M7 layer range.
 set_wire_rc -clock -layer M5
 ttr_apply_padding
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 50 \
+  -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 25 \
   -balance_levels \
+  -dont_use_dummy_load \
   -repair_clock_nets \
   -apply_ndr none
 
 # SRAM clock pins onto the leaves
-# The leaf buffer nearest to the macro's clock pin, among those fed from the
-# macro's own section net, takes the pin.
+# Each macro gets a leaf buffer of its own, a copy of the nearest leaf buffer
+# of its section, fed from the same net and placed at the macro's clock pin.
+# The macro is then clocked at its neighbours' delay, and no leaf net takes
+# the long wire to the pin. On run 06, where the pins joined the nearest leaf
+# net, those nets had the worst clock slew (up to 140 ps at the slow corner).
 proc leaf_drivers {net} {
   set leaves {}
   set queue [list $net]
@@ -114,24 +123,31 @@ foreach item $macro_clocks {
   set best "NULL"
   set best_distance 0
   foreach leaf [leaf_drivers [$block findNet $net_name]] {
-    foreach iterm [$leaf getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      lassign [$iterm getAvgXY] ok x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "NULL" || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
+    set driver [$leaf getFirstOutput]
+    lassign [$driver getAvgXY] ok x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
     }
   }
   if {$best eq "NULL"} {
     error "no leaf of $net_name found for [$inst getName]"
   }
-  $pin connect $best
-  puts [format "%-40s on %-36s %6.1f um from its driver" [$inst getName] [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
+  set leaf_inst [$best getInst]
+  set input_net [[$leaf_inst findITerm A] getNet]
+  set name clkbuf_macro_[string map {. _} [$inst getName]]
+  set buffer [odb::dbInst_create $block [$leaf_inst getMaster] $name]
+  set macro_net [odb::dbNet_create $block clknet_macro_[string map {. _} [$inst getName]]]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $macro_net
+  $pin connect $macro_net
+  # at the pin; legalization moves it to the nearest free site off the macro
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%-40s on %-36s fed from %s, nearest leaf %.1f um away" [$inst getName] \
+    [$macro_net getName] [$input_net getName] [expr {double($best_distance) / $dbu}]]
 }
 
 set_propagated_clock [all_clocks]
