@@ -347,6 +347,15 @@ net. Each chain gets a BUFx4 at its centre, and each run of 48 flops along the
 chain a BUFx2 at the run's centre, so a chain of 1,025 flops has 22 leaf
 buffers.
 
+After the chains are stitched, every port that switches gets a BUFx2 next
+to its pin, which repair then sizes. A register that drove an output port
+directly (the descriptor head, ``desc_data``) had the port's name, and so
+has the port net once the buffer stands between them. SPEF separates net and
+instance names with the same colon, so such a register takes the suffix
+``_reg`` (``desc_data_reg[5]``). In run 06 the buffers were added by the ECO
+on the routed block instead, where their nets were repaired with estimated
+loads and the name clash made the extracted parasitics unreadable.
+
 Clock tree
 ----------
 
@@ -355,21 +364,32 @@ with its enable flop in the row below. ``core_clk`` enters on the north edge
 and reaches them through the root tree, which also feeds the few ungated
 flops. Below each gate ``clock_tree_synthesis`` builds the section's own tree
 from LVT buffers (BUFx8, BUFx12 and BUFx16f), with leaf clusters of at most
-24 sinks within 50 um and levels balanced across the gates. The clock wires are
-estimated on M5 during the build, whose resistance is close to that of the
-M6 and M7 trunks, rather than with the platform's default of 51 ohm/um.
+12 sinks within 25 um and levels balanced across the gates. The clock wires
+are estimated on M5 during the build, whose resistance is close to that of
+the M6 and M7 trunks, rather than with the platform's default of 51 ohm/um.
 
-The SRAM clock pins are taken off before the tree is built and joined to
-the nearest leaf net of their own section afterwards. Left on the tree, the
-twelve macros got a branch of their own that arrived well before the
-registers that feed them.
+The leaf size comes from the slew limit. The leaf nets route on M2 to M4,
+whose resistance is two to four times that of M6 and M7, and in run 06 leaf
+nets of 24 sinks up to 50 um across reached 168 ps at the slow corner,
+against 60 ps at the typical corner allowed at every clock pin. The tree
+builds no dummy loads. In run 06 it hung large inverters (CKINVDCx20) on
+trunk nets for balance, which gave one trunk net 400 ps of slew, and the
+global router treats a net with such a load as a leaf, so those trunks left
+M6 and M7.
+
+The SRAM clock pins are taken off before the tree is built, because left on
+it the twelve macros get a branch of their own that arrives well before the
+registers that feed them. Afterwards each macro gets a leaf buffer of its
+own, a copy of the nearest leaf buffer of its section, fed from the same net
+and placed at the macro's clock pin. The macro is then clocked with its
+neighbours, and no leaf net carries the long wire to a macro pin.
 
 After the tree the SDC is read again with the clocks propagated, so that the
 port budgets count from the built tree's mean arrival, and setup and hold
 are repaired. ``scan_en`` is left free during repair, so the scan paths get
 hold buffers for the shift mode as well. The global router gives clock nets
-that drive no register the M6 and M7 range only, which keeps every trunk
-on those two layers, while leaf nets use M2 to M7 like signals.
+that drive no register or macro the M6 and M7 range only, while leaf nets
+use M2 to M7 like signals.
 
 Checks
 ------

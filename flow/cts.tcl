@@ -58,27 +58,105 @@ puts "[llength $macro_clocks] SRAM clock pins taken off the tree"
 
 # clock tree
 # The clock wires are estimated on M5, whose resistance is near that of the
-# M6 and M7 trunks, rather than the platform's 51 ohm/um.
-# The leaves route on M2 to M4, and on run 06 leaf nets of 24 sinks up to
-# 50 um across reached 168 ps of slew at the slow corner once routed,
-# against 60 ps allowed at the typical corner. Clusters of 12 sinks within
-# 25 um kept every sink under 45 ps on the placed block with M3 wire values,
-# for 1,575 clock buffers instead of 865. Dummy loads are left out: the tree
+# M6 and M7 trunks, rather than the platform's 51 ohm/um. Against leaf
+# clusters of 16 sinks within 40 um on BUFx4 to BUFx12, clusters of 24
+# within 50 um on BUFx8 to BUFx16f cut the largest insertion delay from
+# 494 to 418 ps and the clock buffers from 1,246 to 865 on the placed block.
+# Clusters of 12 within 25 um gave the register file's tree a level more,
+# with level buffers at the core centre and 95 um of wire to their leaves,
+# and a global-routed WNS of -120 ps. Dummy loads are left out: the tree
 # builder hung large inverters (CKINVDCx20) on trunk nets for balance, which
-# gave one trunk net 400 ps of slew, and a trunk net with such a load counts
-# as a leaf for the global router, so it lost its M6 and M7 layer range.
+# gave one trunk net 400 ps of slew in run 06.
 set_wire_rc -clock -layer M5
 ttr_apply_padding
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -sink_clustering_size 12 \
-  -sink_clustering_max_diameter 25 \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 50 \
   -balance_levels \
   -dont_use_dummy_load \
   -repair_clock_nets \
   -apply_ndr none
+
+# wide leaves split in two
+# The leaf nets route on M2 to M4, whose resistance is two to four times
+# that of M6 and M7. In run 06 the leaf nets that reached 60 ps of slew at
+# the slow corner once routed, up to 168 ps, were all over 30 um across
+# (half perimeter of their pins). Each such leaf gets a second buffer, a
+# copy of the first on the same input net, and the sinks are split at the
+# median along the longer side, each half driven from its centroid.
+set split_limit [expr {30 * $dbu}]
+proc pin_box {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+}
+
+proc place_at_centroid {inst iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  $inst setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $inst setPlacementStatus PLACED
+}
+
+# A half that is still too wide is split again on the next pass.
+set split 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[lsearch -regexp [lmap iterm $sinks {[[$iterm getInst] getMaster] getName}] {^(BUF|INV|CKINV|ICG)}] >= 0} {
+      continue
+    }
+    lassign [pin_box [concat $sinks [list $driver]]] x1 y1 x2 y2
+    if {$x2 - $x1 + $y2 - $y1 <= $split_limit || [llength $sinks] < 4} {
+      continue
+    }
+    set axis [expr {$x2 - $x1 >= $y2 - $y1 ? 1 : 2}]
+    set order [lsort -integer -index $axis [lmap iterm $sinks {
+      list $iterm {*}[lrange [$iterm getAvgXY] 1 2]
+    }]]
+    set half [expr {[llength $order] / 2}]
+    set first [lmap item [lrange $order 0 [expr {$half - 1}]] {lindex $item 0}]
+    set second [lmap item [lrange $order $half end] {lindex $item 0}]
+    set leaf [$driver getInst]
+    set twin [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_part$split]
+    set twin_net [odb::dbNet_create $block [$net getName]_part$split]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach iterm $second {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    place_at_centroid $leaf $first
+    place_at_centroid $twin $second
+    incr split
+  }
+}
+puts "$split leaf buffers added to split leaf nets over [expr {$split_limit / $dbu}] um"
 
 # SRAM clock pins onto the leaves
 # Each macro gets a leaf buffer of its own, a copy of the nearest leaf buffer
