@@ -364,18 +364,28 @@ with its enable flop in the row below. ``core_clk`` enters on the north edge
 and reaches them through the root tree, which also feeds the few ungated
 flops. Below each gate ``clock_tree_synthesis`` builds the section's own tree
 from LVT buffers (BUFx8, BUFx12 and BUFx16f), with leaf clusters of at most
-12 sinks within 25 um and levels balanced across the gates. The clock wires
+24 sinks within 50 um and levels balanced across the gates. The clock wires
 are estimated on M5 during the build, whose resistance is close to that of
 the M6 and M7 trunks, rather than with the platform's default of 51 ohm/um.
 
-The leaf size comes from the slew limit. The leaf nets route on M2 to M4,
-whose resistance is two to four times that of M6 and M7, and in run 06 leaf
-nets of 24 sinks up to 50 um across reached 168 ps at the slow corner,
-against 60 ps at the typical corner allowed at every clock pin. The tree
-builds no dummy loads. In run 06 it hung large inverters (CKINVDCx20) on
-trunk nets for balance, which gave one trunk net 400 ps of slew, and the
-global router treats a net with such a load as a leaf, so those trunks left
-M6 and M7.
+The leaf nets route on M2 to M4, whose resistance is two to four times that
+of M6 and M7, so a wide leaf is slow at its far sinks. In run 06 every leaf
+net that reached 60 ps of slew at the slow corner (up to 168 ps, against
+60 ps at the typical corner allowed at every clock pin) was more than 30 um
+across. After the tree is built, each leaf net wider than that, measured as
+the half perimeter of its pins, is split at the median of its sinks along
+its longer side, and the second half gets a copy of the leaf buffer on the
+same input net. Each buffer moves to the centroid of its half, and a half
+that is still too wide is split again. Smaller clusters from the tree
+builder itself (12 sinks within 25 um) were tried first. They gave the
+register file's tree an extra level whose buffers stayed at the core centre
+with 95 um of wire to their leaves, and global route then read -120 ps.
+
+The tree builds no dummy loads. In run 06 it hung large inverters
+(CKINVDCx20) on trunk nets for balance, which gave one trunk net 400 ps of
+slew. That net also ran 110 um on M4 and M5, and a dummy load may make the
+global router take a trunk net for a leaf. This was not confirmed, because
+trunk nets without such a load left M6 and M7 too (see below).
 
 The SRAM clock pins are taken off before the tree is built, because left on
 it the twelve macros get a branch of their own that arrives well before the
@@ -387,9 +397,12 @@ neighbours, and no leaf net carries the long wire to a macro pin.
 After the tree the SDC is read again with the clocks propagated, so that the
 port budgets count from the built tree's mean arrival, and setup and hold
 are repaired. ``scan_en`` is left free during repair, so the scan paths get
-hold buffers for the shift mode as well. The global router gives clock nets
-that drive no register or macro the M6 and M7 range only, while leaf nets
-use M2 to M7 like signals.
+hold buffers for the shift mode as well. The global router is given M6 and
+M7 for clock nets that drive no register or macro, and M2 to M7 for leaf
+nets and signals. It does not hold every trunk net to that range. After the
+repairs of the global-route stage a few trunk nets have guides on M2 to M5
+away from their pins, and the rule report after the last ECO counts what is
+left below M6 in the routed wires.
 
 Checks
 ------

@@ -74,6 +74,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# In run 07 the three nets of one cell that compared unchanged had lost
+# their wires during repair and were left with neither wire nor route, so
+# every signal net without a wire is routed again too.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    dict set touched [$net getName] $net
+  }
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -48,6 +48,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# The hold buffers get wires only in the incremental route. In run 07 they
+# took setup from 0 to -76 ps, where an HB4 delay cell drove 15 fF of a
+# 256-bit load enable. A second setup pass on the routed guides read 0.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
 # antennas
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose

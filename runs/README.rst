@@ -99,3 +99,23 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - 0
      - 8 router markers; kit DRC clean
      - 49,065
+   * - 07 tree of 12-sink clusters
+     - 526f14e, flow 4fa7b20
+     - global route, stopped
+     - -
+     - -119.7 at global route
+     - -1.19
+     - -73.7
+     - 0
+     - -
+     - 49,065
+   * - 07 port buffers, split leaves
+     - 526f14e, flow 9d4e7e2
+     - GDS, ECO, whole sign-off
+     - 66,224 final
+     - -12.9 extracted, after the ECO
+     - -0.136
+     - met
+     - 0
+     - 7 router markers, 3 open nets; kit DRC clean
+     - 49,065

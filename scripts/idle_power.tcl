@@ -58,6 +58,11 @@ foreach cell [get_cells *] {
     continue
   }
   set bit [expr {$kind eq "flop" ? [regsub {\$_[A-Z0-9]+_[A-Z0-9]*_$} $name ""] : ""}]
+  # Placement renames the registers behind output-port buffers
+  # (desc_data[5] becomes desc_data_reg[5]), since the port net has the name.
+  if {$kind eq "flop" && [llength [get_ports -quiet [regsub {_reg(\[[0-9]+\])$} $bit {\1}]]] > 0} {
+    set bit [regsub {_reg(\[[0-9]+\])$} $bit {\1}]
+  }
   set register [regsub {\[[0-9]+\]$} $bit ""]
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
     set port [get_property $pin lib_pin_name]

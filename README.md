@@ -13,37 +13,43 @@ block of about 61,000 cells and twelve SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed database of run 06 before fill, drawn by
+The picture is the routed database of run 07 before fill, drawn by
 `make picture-routed`: standard cells in blue, the SRAM macros in red. The
 stream enters on the west, the tunnel table fills the east half, and the
 channels between the macro pairs carry the compare logic.
 
-**Status.** Not signed off. The full design has been taken from RTL to a routed,
-filled GDS, and `signoff run` has run whole on it once, in both modes and at
-every corner (run 06, RTL 526f14e, flow a54c2d1). It ended SIGNOFF FAIL,
-partly on pending rows that the run had outgrown; `runs/06-first-signoff.rst`
-gives the details, and every real miss is listed in `signoff/pending` with
-its figure and below. The run has not been repeated with the new list. The figures in the table come from run 06 unless
-the row names another source.
+**Status.** Not signed off. Run 07 rebuilt the frozen RTL (526f14e) from a
+clean clone of flow commit 9d4e7e2 through routing, the ECO, fill and GDS,
+and `signoff run` ran whole on the result in both modes and at every
+corner. `make signoff` itself stopped at the hand-off views, because three
+nets were left unrouted by the ECO, so the sign-off command and the own
+checks were run by hand on the same database. The run ended SIGNOFF FAIL:
+`power` and `ir` now pass and failed only on their stale pending rows,
+and the real misses are listed in `signoff/pending` and below
+(`runs/07-port-buffers-and-leaves.rst`). The flow has been changed since
+run 07 (the ECO's rerouting of nets without wires, a second setup pass at
+global route, the idle-power script's register names), and that flow has
+not been run past placement. The figures come from run 07 unless the row
+names another source.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV, 28 ps uncertainty | 941.176 ps, WNS >= 0 | setup -27.4 ps at SS after extraction (29 endpoints), output setup -36.3 ps; 0 at global route | run 06 sign-off |
-| hold at SS and FF, both modes | met | met at every corner in `func` and `shift` | run 06 sign-off |
-| fabric clock, 60 ps uncertainty | 2 ns | met | run 06 sign-off |
-| scan shift at 100 MHz | met | setup and hold met; all 16 chains shift correctly in simulation | run 06 sign-off, `scripts/scan_shift.sh` |
+| core clock at SS, 0.63 V, 100 C, OCV, 28 ps uncertainty | 941.176 ps, WNS >= 0 | setup -12.9 ps at SS (21 endpoints, 0.136 ns in all), on the descriptor queue's write enable | run 07 sign-off |
+| hold at SS and FF, both modes | met | met at every corner in `func` and `shift` | run 07 sign-off |
+| fabric clock, 60 ps uncertainty | 2 ns | met | run 07 sign-off |
+| scan shift at 100 MHz | met | setup and hold met; all 16 chains shift correctly in simulation | run 07 sign-off, `scripts/scan_shift.sh` |
 | packet rate | 531 Mpps | 531.25 Mpps | bench `workload` at 526f14e |
 | last header beat to `desc_valid` | 26 cycles | 21 (20 for two-beat packets) | bench `workload` at 526f14e |
 | outline | 1.4:1 at 46% | 262.224 x 187.110 um core, 1.401, 46.02% | run 05 floorplan |
-| pin edges, macro orientation, chains | plan | all 25 floorplan and scan checks pass | run 06, `flow/check_floorplan.tcl` |
-| signal layers | M1 to M7 | M2 to M7 | run 06 sign-off |
-| static IR drop per rail | 2.5% | not computed: the power run stopped on a name clash in the SPEF | run 06 sign-off |
-| SLVT share | 28% of cells | 4.4% of 65,835 cells | run 06, `scripts/slvt_share.py` |
-| idle power / full load | 15% | 3.2% (1.243 of 38.377 mW, standard cells, SS, placement parasitics) | run 06, `scripts/idle_power.sh` |
-| core flops behind clock gates | 90% | 99.3% (15,283 of 15,386) | run 06, `scripts/gated_share.py` |
-| three manufacturability rules after the last ECO | held | padding and reserved tracks held; 113 clock trunk segments below M6 | run 06, `scripts/check_rules.tcl` |
-| DRC, LVS, routing | clean | kit DRC clean on 118 of 588 windows; 8 router markers and 3 LVS shorts after the ECO | run 06 sign-off |
-| no control output unknown after reset | met | met in Icarus from an all-unknown start | `scripts/reset_x_check.sh` at 526f14e |
+| pin edges, macro orientation, chains | plan | all 25 floorplan and scan checks pass | run 07, `flow/check_floorplan.tcl` |
+| signal layers | M1 to M7 | M2 to M7 | run 07 sign-off |
+| static IR drop per rail | 2.5% | 0.85% on VDD, 1.34% on VSS, with the specification's macro powers (estimate: typical-only SRAM views) | run 07 sign-off |
+| SLVT share | 28% of cells | 4.4% of 66,224 cells | run 07, `scripts/slvt_share.py` |
+| idle power / full load | 15% | 3.6% (1.401 of 39.442 mW, standard cells, SS) | run 07 database, `scripts/idle_power.sh` at the current commit |
+| core flops behind clock gates | 90% | 99.3% (15,283 of 15,386) | run 07, `scripts/gated_share.py` |
+| three manufacturability rules after the last ECO | held | padding and reserved tracks held; 64 clock trunk segments below M6 | run 07, `scripts/check_rules.tcl` |
+| DRC, LVS, routing | clean | kit DRC clean; 7 router markers (shorts on M2) and 3 open nets after the ECO | run 07 sign-off |
+| no control output unknown after reset | met | met in Icarus from an all-unknown start | `scripts/reset_x_check.sh`, run 07 |
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -62,34 +68,36 @@ change needs a reason from a report, a review or a failing test.
 Closed: the function (bench, coverage, 27 of 30 and 19 of 20 mutants,
 gate-level runs on the synthesized and final netlists, equivalence, the
 RTL comparison, structure, crossings), the packet rate and latency, the
-outline, placement, macros, grid, DRC, the constraints and exceptions,
-hold in every mode, the SLVT and gated shares, idle power, scan shift and the four-state reset check. CI
-passed 15 of 15 steps in a clean clone of 103618c in about 25 minutes.
+outline, placement, macros, grid, DRC, power and static IR drop, the
+constraints and exceptions, hold in every mode, the SLVT and gated shares,
+idle power, scan shift and the four-state reset check. CI passed 15 of 15
+steps in a clean clone of 4fa7b20 in 22 minutes on 4 threads.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup after the ECO: -27.4 ps on `s_tvalid` and -36.3 ps on an output,
-  and 67 pins over the slew limit. The ECO's port buffers were sized
-  before they had wires. The next ECO round sizes them from the routed
-  loads and repairs again (`runs/06-first-signoff.rst`).
-- Parasitics, power and IR drop: the descriptor head flops are named like
-  the `desc_data` port nets, which clash once a buffer stands between them,
-  so 128 nets lose part of their parasitics and the power run stops. The
-  IR drop is therefore not measured on the layout; the hand estimate is
-  0.83% (`doc/floorplan.rst`).
-- Routing and LVS: 8 router markers on M2 and M3 beside the new input
-  buffers at the west pins, with 3 shorts that LVS finds too, left by the
-  ECO's detailed routing after six iterations.
-- Clock trunk layers: 113 trunk segments run below M6 more than 2 um from a
-  pin, where the detailed router left the global router's clock range.
-- Clock tree: 92 clock pins have a slew over `signoff`'s 60 ps at the
-  typical corner (worst 166 ps), and `result_data[230]`, which drives
-  `scan_out[12]`, is clocked 130 ps after the mean of the port registers.
-  The tree's own targets are missed too: insertion 389 ps against 300 ps
-  and core skew 81 ps against 60 ps.
-- The scan-enable tree's buffers are named like their nets in
-  `flow/scan.tcl`; the ECO renames them. The cause is left in place so that
-  the layout of run 06 rebuilds from the committed flow.
+- Setup: -12.9 ps on the descriptor queue's write enable, where repair
+  used HB1xp67 delay cells as slew buffers. The delay cells are not yet
+  kept out of `repair_design` and setup repair.
+- Slew: 108 pins over the 320 ps limit at SS, worst 651 ps at the inputs
+  of leaf buffers on one trunk net (`clknet_3_5_0_gated_clk`). Splitting
+  wide leaves added BUFx16f copies to trunk nets that were already long
+  (17 leaf buffers up to 90 um from their driver), and the trunk nets were
+  not repaired after the split. The copies should be sized to their half
+  of the sinks and the trunk nets repaired after the split.
+- Routing and LVS: 7 router markers, all shorts on M2 (LVS finds 5 shorts
+  among them), and 3 open nets after the ECO. The open nets belong to one cell whose nets lost their wires during
+  repair although the cell itself ended unchanged; the ECO now reroutes
+  every net without a wire, which is not yet run. The same three nets have
+  no parasitics, and they stopped the hand-off's extraction.
+- Clock trunk layers: 64 trunk segments run below M6 more than 2 um from a
+  pin (113 in run 06). The global router still puts a few trunk nets partly
+  on M2 to M5.
+- Clock tree: 2 clock pins over `signoff`'s 60 ps slew at the typical
+  corner (worst 136 ps, 92 pins in run 06), and `result_data[230]`, the
+  last flop of chain 12 before `scan_out[12]`, clocked 103 ps from the
+  mean of the port registers against 47 ps. The tree's own targets are
+  missed too: insertion 403 ps against 300 ps and core skew 98 ps against
+  60 ps, the register file's tree being the widest (85 ps).
 - During shift the SRAMs are written with scan data, because the wrappers
   do not gate their enables with `scan_en` (`doc/verification.rst`).
 - The locked size limit (`cells = 100000`) is read by `signoff` as the
@@ -133,4 +141,4 @@ The stages are synthesis, floorplan, power grid, placement (with scan
 stitching), clock tree, global route with repair, detailed route, ECO on
 the routed database, and fill. Each saves a database in `build/ttr/` and
 reruns when the content of its inputs changes. `build/` may be a link to a
-folder elsewhere. From a clean checkout `make signoff` takes about three hours on 8 threads (run 06 stage times: placement 13, clock tree 8, global route 25, detailed route 45, ECO 30, fill and GDS 8 minutes, sign-off about 50).
+folder elsewhere. From a clean checkout `make signoff` takes about three and a half hours on 8 threads (run 07 stage times: synthesis and floorplan 5, grid 3, placement 14, clock tree 7, global route 30, detailed route 57, ECO 32, fill and GDS 2 minutes, sign-off about 50).
