@@ -157,7 +157,13 @@ run 06's pending list and ended::
 their run 06 rows were still pending. ``record`` failed because the setup
 slack moved from -36.3 to -12.9 ps and the power figure was new. The
 pending list was then brought up to date (``signoff/pending``), and a
-second whole run with ``--record`` was started on the same database.
+second whole run, ``signoff run signoff/ttr.toml --record``, on the same
+database ended::
+
+    SIGNOFF OPEN ttr (not signed off): 21 passed; open: routing, lvs,
+    parasitics, slack, clocks, electrical
+
+Its figures are in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +199,8 @@ second whole run with ``--record`` was started on the same database.
      - clean
      - clean
 
-The slew misses moved from signal nets to the clock tree. The copies made
+Of the 108 slew misses at SS, 18 are inputs of leaf buffers and 90 are
+signal pins, most of them within 35 ps of the limit. The copies made
 by splitting wide leaves are BUFx16f, like the leaf buffers they copy, and
 they went onto trunk nets that were already long. ``clknet_3_5_0_gated_clk``
 drives 17 leaf buffers from the core centre out to 90 um away over 350 um
@@ -229,6 +236,13 @@ The own checks ran by hand on the same database:
      - PASS
    * - ``flow/check_floorplan.tcl``
      - PASS: all 25 checks
+
+``make own-faults`` ran on the same database and every damaged input
+failed as it must: the rule check on all three rules, the clock tree on
+five findings, the scan shift with a chain pair swapped on 2 of 16 chains,
+the four planted idle-power faults, the reset check (404 unknown or active
+outputs) and the floorplan check (a flipped macro, a cut chain and a VDD
+shape on a reserved track).
 
 The clock tree check reads placement-estimated parasitics with the clock
 wires as M5, also on the routed database, so its figures are estimates.

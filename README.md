@@ -20,17 +20,18 @@ channels between the macro pairs carry the compare logic.
 
 **Status.** Not signed off. Run 07 rebuilt the frozen RTL (526f14e) from a
 clean clone of flow commit 9d4e7e2 through routing, the ECO, fill and GDS,
-and `signoff run` ran whole on the result in both modes and at every
-corner. `make signoff` itself stopped at the hand-off views, because three
-nets were left unrouted by the ECO, so the sign-off command and the own
-checks were run by hand on the same database. The run ended SIGNOFF FAIL:
-`power` and `ir` now pass and failed only on their stale pending rows,
-and the real misses are listed in `signoff/pending` and below
-(`runs/07-port-buffers-and-leaves.rst`). The flow has been changed since
-run 07 (the ECO's rerouting of nets without wires, a second setup pass at
-global route, the idle-power script's register names), and that flow has
-not been run past placement. The figures come from run 07 unless the row
-names another source.
+and `signoff run --record` ran whole on the result in both modes and at
+every corner. It ended SIGNOFF OPEN: 21 checks passed, and routing, LVS,
+parasitics, setup slack, clocks and slew are open, each with its figure in
+`signoff/pending` and below (`runs/07-port-buffers-and-leaves.rst`).
+`make signoff` itself stopped at the hand-off views, because the ECO left
+three nets unrouted and the extraction for the hand-off refuses such a
+database, so the sign-off command and the own checks were run by hand on
+the same database, and the hand-off views of run 07 were not written.
+The flow has been changed since run 07 (the ECO reroutes nets left without
+wires, global route ends with a second setup pass, the idle-power script
+maps the renamed registers), and those stages have not been run again.
+The figures come from run 07 unless the row names another source.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -78,8 +79,10 @@ Open, each with its figure in `signoff/pending`:
 - Setup: -12.9 ps on the descriptor queue's write enable, where repair
   used HB1xp67 delay cells as slew buffers. The delay cells are not yet
   kept out of `repair_design` and setup repair.
-- Slew: 108 pins over the 320 ps limit at SS, worst 651 ps at the inputs
-  of leaf buffers on one trunk net (`clknet_3_5_0_gated_clk`). Splitting
+- Slew: 108 pins over the 320 ps limit at SS. 18 are inputs of leaf
+  buffers, worst 651 ps, nearly all on one trunk net
+  (`clknet_3_5_0_gated_clk`), and 90 are signal pins, most within 35 ps of
+  the limit. Splitting
   wide leaves added BUFx16f copies to trunk nets that were already long
   (17 leaf buffers up to 90 um from their driver), and the trunk nets were
   not repaired after the split. The copies should be sized to their half
