@@ -82,16 +82,17 @@ Open, each with its figure in `signoff/pending`:
 - Slew: 108 pins over the 320 ps limit at SS. 18 are inputs of leaf
   buffers, worst 651 ps, nearly all on one trunk net
   (`clknet_3_5_0_gated_clk`), and 90 are signal pins, most within 35 ps of
-  the limit. Splitting
-  wide leaves added BUFx16f copies to trunk nets that were already long
-  (17 leaf buffers up to 90 um from their driver), and the trunk nets were
-  not repaired after the split. The copies should be sized to their half
-  of the sinks and the trunk nets repaired after the split.
+  the limit. Splitting wide leaves added BUFx16f copies to trunk nets that
+  were already long (17 leaf buffers up to 90 um from their driver), and
+  the trunk nets were not repaired after the split. The copies should be
+  sized to their half of the sinks and the trunk nets repaired after the
+  split.
 - Routing and LVS: 7 router markers, all shorts on M2 (LVS finds 5 shorts
-  among them), and 3 open nets after the ECO. The open nets belong to one cell whose nets lost their wires during
-  repair although the cell itself ended unchanged; the ECO now reroutes
-  every net without a wire, which is not yet run. The same three nets have
-  no parasitics, and they stopped the hand-off's extraction.
+  among them), and 3 open nets after the ECO. The open nets are the three nets of
+  one cell that ended the ECO unchanged, most likely resized by repair and
+  set back, which takes the wires off its nets. The ECO now reroutes every net without a wire, but that
+  has not been run. The same three nets have no parasitics, and they
+  stopped the extraction for the hand-off views.
 - Clock trunk layers: 64 trunk segments run below M6 more than 2 um from a
   pin (113 in run 06). The global router still puts a few trunk nets partly
   on M2 to M5.
