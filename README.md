@@ -72,7 +72,7 @@ RTL comparison, structure, crossings), the packet rate and latency, the
 outline, placement, macros, grid, DRC, power and static IR drop, the
 constraints and exceptions, hold in every mode, the SLVT and gated shares,
 idle power, scan shift and the four-state reset check. CI passed 15 of 15
-steps in a clean clone of 4fa7b20 in 22 minutes on 4 threads.
+steps through `.ci/run` in a clean clone of 4fbb6f0 in 24 minutes.
 
 Open, each with its figure in `signoff/pending`:
 
