@@ -2,6 +2,7 @@
 source flow/setup.tcl
 source flow/rules.tcl
 source flow/repair.tcl
+source flow/trunks.tcl
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/ttr"}]
 set report_dir $build_dir/reports/eco
@@ -32,6 +33,53 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# slew behind long routed wires
+# repair_design reads a routed net's slew at its driver and judges the nets
+# it changes with no wire at all, so in run 08 it left 45 load pins over the
+# limit at the far end of long wires (_82506_/B at 437 ps behind 26 fF of
+# wire). Each signal net with such a load gets a buffer halfway between its
+# driver and those loads, which then drives them.
+report_check_types -max_slew -violators -corner slow > $report_dir/slew_routed.rpt
+set channel [open $report_dir/slew_routed.rpt]
+set late_loads {}
+foreach line [split [read $channel] \n] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && [$net getSigType] eq "SIGNAL" && [$net getFirstOutput] ne "NULL"} {
+      dict set late_loads $net $iterm 1
+    }
+  }
+}
+close $channel
+set slew_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set added 0
+dict for {net iterms} $late_loads {
+  set iterms [dict keys $iterms]
+  lassign [[$net getFirstOutput] getAvgXY] ok driver_x driver_y
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set x [expr {($driver_x + $x / [llength $iterms]) / 2}]
+  set y [expr {($driver_y + $y / [llength $iterms]) / 2}]
+  set buffer [odb::dbInst_create $block $slew_buffer eco_slew_$added]
+  set far_net [odb::dbNet_create $block eco_slew_net_$added]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $far_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr added
+}
+puts "$added slew buffers on routed nets with loads over the limit"
 
 # repair
 set_dont_use [delay_cells]
@@ -202,6 +250,8 @@ foreach net [dict values $touched] {
   }
 }
 puts "$guided of [dict size $touched] touched nets have a global route"
+set trunks [lmap net [ttr_trunk_nets] {expr {[dict exists $touched [$net getName]] ? $net : [continue]}}]
+puts "[ttr_lift_trunk_guides $trunks] guides of [llength $trunks] touched trunk nets moved to M6 and M7"
 # The router stops after the guide-tile iterations. On run 06 the markers
 # fell to 8 by the sixth iteration and then rose again, to over 200, as the
 # stubborn-tile iterations ripped up larger regions around the fixed wires

@@ -2,6 +2,7 @@
 source flow/setup.tcl
 source flow/rules.tcl
 source flow/repair.tcl
+source flow/trunks.tcl
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/ttr"}]
 set report_dir $build_dir/reports/global_route
@@ -64,6 +65,14 @@ detailed_placement
 global_route -end_incremental
 unset_dont_use [delay_cells]
 
+# In run 08 the second setup pass took hold from +5.1 back to -42.7 ps, so
+# hold is repaired once more. Hold repair leaves setup-critical paths alone.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
 # antennas
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
@@ -74,4 +83,9 @@ report_wns -digits 1 > $report_dir/wns_repaired.rpt
 report_tns -digits 1 >> $report_dir/wns_repaired.rpt
 report_worst_slack -min -digits 1 >> $report_dir/wns_repaired.rpt
 puts [exec cat $report_dir/wns_repaired.rpt]
+
+# trunk guides onto M6 and M7
+# The estimate above still has the trunks where the global router put them.
+set trunks [ttr_trunk_nets]
+puts "[ttr_lift_trunk_guides $trunks] guides of [llength $trunks] trunk nets moved to M6 and M7"
 write_db $build_dir/5_global_route.odb
