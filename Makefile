@@ -25,7 +25,7 @@ stage_scripts = $(1) $(sort $(filter-out $(1),$(wildcard $(shell grep -ho 'flow/
 # A stage writes its log under $(LOGS), and the last lines are printed when it fails.
 stage = mkdir -p $(LOGS) $(REPORTS)/$(1) && { $(2) > $(LOGS)/$(3).log 2>&1 || { tail -n 40 $(LOGS)/$(3).log; exit 1; }; }
 
-.PHONY: signoff handoff check-abstract-cases picture picture-routed synth floorplan pdn place cts global_route route eco finish gds early bench mutants check check-sdc check-slvt check-gating check-layout check-faults ci ci-bench ci-mutants ci-early ci-floorplan-check ci-logs clean FORCE
+.PHONY: signoff handoff check-abstract-cases picture picture-routed synth floorplan pdn place cts global_route route eco eco_hold finish gds early bench mutants check check-sdc check-slvt check-gating check-layout check-faults ci ci-bench ci-mutants ci-early ci-floorplan-check ci-logs clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -35,6 +35,7 @@ cts: $(BUILD)/5_cts.odb
 global_route: $(BUILD)/5_global_route.odb
 route: $(BUILD)/6_route.odb
 eco: $(BUILD)/6_eco.odb
+eco_hold: $(BUILD)/6_eco_hold.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -49,7 +50,8 @@ $(STAMPS)/cts.sha1: $(call stage_scripts,flow/cts.tcl) $(BUILD)/4_place.odb
 $(STAMPS)/global_route.sha1: $(call stage_scripts,flow/global_route.tcl) $(BUILD)/5_cts.odb
 $(STAMPS)/route.sha1: $(call stage_scripts,flow/route.tcl) $(BUILD)/5_global_route.odb
 $(STAMPS)/eco.sha1: $(call stage_scripts,flow/eco.tcl) $(BUILD)/6_route.odb
-$(STAMPS)/finish.sha1: $(call stage_scripts,flow/finish.tcl) $(BUILD)/6_eco.odb
+$(STAMPS)/eco_hold.sha1: $(call stage_scripts,flow/eco_hold.tcl) $(BUILD)/6_eco.odb
+$(STAMPS)/finish.sha1: $(call stage_scripts,flow/finish.tcl) $(BUILD)/6_eco_hold.odb
 $(STAMPS)/gds.sha1: flow/stream.py $(BUILD)/6_final.def
 $(STAMPS)/%.sha1: FORCE
 	@mkdir -p $(@D)
@@ -85,6 +87,9 @@ $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha1
 	$(call stage,eco,$(OPENROAD) flow/eco_extract.tcl,6_eco_extract)
 	$(call stage,eco,$(OPENROAD) flow/eco.tcl,6_eco)
 
+$(BUILD)/6_eco_hold.odb: $(STAMPS)/eco_hold.sha1
+	$(call stage,eco_hold,$(OPENROAD) flow/eco_hold.tcl,6_eco_hold)
+
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/finish.sha1
 	$(call stage,finish,$(OPENROAD) flow/finish.tcl,6_finish)
 
@@ -97,9 +102,9 @@ picture: $(BUILD)/4_place.odb
 	klayout -zz -r scripts/render_layout.py -rd def_file=$(REPORTS)/4_place.def -rd png_file=$(REPORTS)/place/placed.png
 
 # The routed block is drawn before fill, which would cover every free site.
-picture-routed: $(BUILD)/6_eco.odb
-	$(call stage,eco,PICTURE_STAGE=6_eco $(OPENROAD) flow/picture.tcl,picture_routed)
-	klayout -zz -r scripts/render_layout.py -rd def_file=$(REPORTS)/6_eco.def -rd png_file=$(REPORTS)/eco/routed.png
+picture-routed: $(BUILD)/6_eco_hold.odb
+	$(call stage,eco_hold,PICTURE_STAGE=6_eco_hold $(OPENROAD) flow/picture.tcl,picture_routed)
+	klayout -zz -r scripts/render_layout.py -rd def_file=$(REPORTS)/6_eco_hold.def -rd png_file=$(REPORTS)/eco_hold/routed.png
 
 # sign-off
 early: $(BUILD)/4_place.odb

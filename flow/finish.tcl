@@ -6,7 +6,7 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 set report_dir $build_dir/reports/finish
 file mkdir $report_dir
 
-read_db $build_dir/6_eco.odb
+read_db $build_dir/6_eco_hold.odb
 set block [ord::get_db_block]
 
 # filler

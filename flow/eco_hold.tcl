@@ -1,0 +1,69 @@
+# Rivanna-TTR hold ECO on the extracted wires of the first ECO
+source flow/setup.tcl
+source flow/rules.tcl
+source flow/repair.tcl
+source flow/trunks.tcl
+source flow/eco_reroute.tcl
+
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/ttr"}]
+set report_dir $build_dir/reports/eco_hold
+file mkdir $report_dir
+
+read_db $build_dir/6_eco.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_mode_sdc func
+unset_case_analysis [get_ports scan_en]
+ttr_clock_trunk_layers
+
+# The first ECO repairs on the wires of the detailed route, which its own
+# changes make stale. In run 09 a slew buffer halfway along a long wire
+# took the wire's delay out of a path into an SRAM data pin, which the hold
+# repair still read at the old delay, and the extracted result missed hold
+# by 19.1 ps. This pass repairs hold again on the first ECO's extraction.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/reports/eco/6_eco.spef
+}
+report_wns -digits 1 > $report_dir/wns_before.rpt
+report_tns -digits 1 >> $report_dir/wns_before.rpt
+report_worst_slack -min -digits 1 >> $report_dir/wns_before.rpt
+puts [exec cat $report_dir/wns_before.rpt]
+
+set before [ttr_eco_snapshot]
+global_route -start_incremental
+repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 5
+
+# router markers of the first ECO
+set channel [open $build_dir/reports/eco/route_drc.rpt]
+set marker_nets {}
+foreach line [split [read $channel] \n] {
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend marker_nets $net
+    }
+  }
+}
+close $channel
+puts "[llength [lsort -unique $marker_nets]] signal nets at the first ECO's router markers"
+
+ttr_eco_reroute $before $report_dir [lsort -unique $marker_nets]
+
+write_db $build_dir/6_eco_hold.odb
+
+# timing with fresh extraction once the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $report_dir/6_eco_hold.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $report_dir/6_eco_hold.spef
+}
+report_wns -digits 1 > $report_dir/wns.rpt
+report_tns -digits 1 >> $report_dir/wns.rpt
+report_worst_slack -min -digits 1 >> $report_dir/wns.rpt
+puts [exec cat $report_dir/wns.rpt]
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > $report_dir/worst_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > $report_dir/worst_hold.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $report_dir/electrical.rpt

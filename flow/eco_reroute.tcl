@@ -1,0 +1,192 @@
+# ECO legalization and routing of the changed cells' nets
+# These are the steps of flow/eco.tcl, kept there inline as run 09 built them.
+
+# A few masters (the scan flops among them) have pins or blockages on M2.
+proc has_m2 {master} {
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  foreach box $boxes {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc crosses_cell {wire} {
+  $::path_iterator begin $wire
+  while {[$::path_iterator getNextPath $::wire_path]} {
+    while {[$::path_iterator getNextShape $::path_shape]} {
+      set shape [$::path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      if {"M1" ni $layers && "M2" ni $layers} {
+        continue
+      }
+      set x1 [$shape xMin]
+      set y1 [$shape yMin]
+      set x2 [$shape xMax]
+      set y2 [$shape yMax]
+      for {set bx [expr {$x1 / $::bin}]} {$bx <= $x2 / $::bin} {incr bx} {
+        for {set by [expr {$y1 / $::bin}]} {$by <= $y2 / $::bin} {incr by} {
+          if {![dict exists $::cell_bins $bx,$by]} {
+            continue
+          }
+          foreach box [dict get $::cell_bins $bx,$by] {
+            lassign $box cx1 cy1 cx2 cy2 cell_layers
+            set shared [lmap layer $layers {expr {$layer in $cell_layers ? $layer : [continue]}}]
+            if {[llength $shared] && $x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
+              return 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Cells as they are before an ECO, so that only what it adds or moves is
+# legalized and routed again.
+proc ttr_eco_snapshot {} {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $before
+}
+
+proc ttr_eco_reroute {before report_dir extra_nets} {
+  set block [ord::get_db_block]
+  # legalization of new and resized cells
+  # Unchanged cells are locked so that the legalizer moves only the ECO's own.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+      lassign [dict get $before $name] master x y orient
+      if {$master eq [$inst getMaster]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  ttr_apply_padding
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Every net with a new, resized or moved cell is routed again.
+  set touched {}
+  set changed 0
+  set changed_boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr changed
+    lappend changed_boxes [list [$inst getBBox] [has_m2 [$inst getMaster]]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  # In run 07 the three nets of one cell that compared unchanged had lost
+  # their wires during repair and were left with neither wire nor route, so
+  # every signal net without a wire is routed again too.
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      dict set touched [$net getName] $net
+    }
+  }
+  # Wires of untouched nets that cross a new or moved cell are routed again
+  # too. In run 07 the router kept such wires fixed over a moved flop's pins,
+  # and four of the seven shorts left after the ECO were at that flop.
+  set ::bin [expr {round(5.0 * [$block getDefUnits])}]
+  set ::cell_bins {}
+  foreach item $changed_boxes {
+    lassign $item box m2
+    set layers [expr {$m2 ? {M1 M2} : {M1}}]
+    for {set bx [expr {[$box xMin] / $::bin}]} {$bx <= [$box xMax] / $::bin} {incr bx} {
+      for {set by [expr {[$box yMin] / $::bin}]} {$by <= [$box yMax] / $::bin} {incr by} {
+        dict lappend ::cell_bins $bx,$by [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $layers]
+      }
+    }
+  }
+  set ::path_iterator [odb::dbWirePathItr]
+  set ::wire_path [odb::dbWirePath]
+  set ::path_shape [odb::dbWirePathShape]
+  set crossing 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[crosses_cell [$net getWire]]} {
+      dict set touched [$net getName] $net
+      incr crossing
+    }
+  }
+  puts "$crossing untouched nets cross a changed cell and are routed again"
+
+  # Nets of the router markers of an earlier pass, which still have their
+  # global route, are routed again too.
+  foreach net $extra_nets {
+    if {![dict exists $touched [$net getName]] && [llength [$net getGuides]] > 0} {
+      dict set touched [$net getName] $net
+    }
+  }
+
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "$changed cells added, resized or moved; [dict size $touched] nets routed again"
+
+  # The database still holds every net's global route from the routing stage,
+  # and the detailed router routes each net that has one. Only the touched nets
+  # keep theirs, renewed by the incremental global route; every other net
+  # keeps its wires and is not routed again.
+  foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]]} {
+      $net clearGuides
+    }
+  }
+  global_connect
+  global_route -end_incremental
+  set guided 0
+  foreach net [dict values $touched] {
+    if {[llength [$net getGuides]] > 0} {
+      incr guided
+    }
+  }
+  puts "$guided of [dict size $touched] touched nets have a global route"
+  set trunks [lmap net [ttr_trunk_nets] {expr {[dict exists $touched [$net getName]] ? $net : [continue]}}]
+  puts "[ttr_lift_trunk_guides $trunks] guides of [llength $trunks] touched trunk nets moved to M6 and M7"
+  # The router stops after the guide-tile iterations. On run 06 the markers
+  # fell to 8 by the sixth iteration and then rose again, to over 200, as the
+  # stubborn-tile iterations ripped up larger regions around the fixed wires
+  # of the untouched nets.
+  detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 6 -verbose 1
+}
