@@ -57,6 +57,41 @@ proc crosses_cell {wire} {
   return 0
 }
 
+# Guides around a net's routed wires, on each wire's layer and the layers
+# next to it, widened by two gcells so that the router can step aside.
+proc ttr_guides_from_wire {net} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set margin [expr {round(1.2 * [$block getDefUnits])}]
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set levels [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+      } else {
+        set level [[$shape getTechLayer] getRoutingLevel]
+        set levels [list [expr {$level - 1}] $level [expr {$level + 1}]]
+      }
+      set box [odb::new_Rect [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+        [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+      foreach level $levels {
+        if {$level >= 1 && $level <= 7} {
+          set layer [$tech findRoutingLayer $level]
+          odb::dbGuide_create $net $layer $layer $box 0
+        }
+      }
+    }
+  }
+}
+
 # Cells as they are before an ECO, so that only what it adds or moves is
 # legalized and routed again.
 proc ttr_eco_snapshot {} {
@@ -148,12 +183,18 @@ proc ttr_eco_reroute {before report_dir extra_nets} {
   }
   puts "$crossing untouched nets cross a changed cell and are routed again"
 
-  # Nets of the router markers of an earlier pass, which still have their
-  # global route, are routed again too.
+  # Nets of the router markers of an earlier pass are routed again too. A
+  # net that the earlier pass kept has no global route left, so its guides
+  # are drawn around its own wires. In run 10 the ECO nets alone were routed
+  # again, and all seven shorts stayed against the kept nets' wires.
   foreach net $extra_nets {
-    if {![dict exists $touched [$net getName]] && [llength [$net getGuides]] > 0} {
-      dict set touched [$net getName] $net
+    if {[dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
     }
+    if {[llength [$net getGuides]] == 0} {
+      ttr_guides_from_wire $net
+    }
+    dict set touched [$net getName] $net
   }
 
   foreach net [dict values $touched] {
