@@ -430,13 +430,14 @@ corner, clock wires as M5):
 
 The fourth row is the trial that split a section's first buffer.
 
-Routed, this tree did worse than its estimate. In run 08 the split took
-the fabric tree's level-1 net from 2 loads to 7, spread over the fabric
-region, and on M6 and M7 that net reached 403 ps of slew at its buffer
-inputs. The fabric registers then spread over 169 ps, against 29 ps in the
-placement estimate, and 185 ps in the global-route estimate. Tree
-variants are therefore judged with the global-route estimate, and a
-branch net whose parent net would grow long is better left whole.
+Routed, this tree did worse than its estimate in run 08. The split took
+the fabric tree's level-1 net from 2 loads to 7, spread over 148 um of the
+fabric region, and that net reached 403 ps of slew at its buffer inputs,
+because the global router had put 162 of its 193 guides on M2 to M5. Once
+the trunk guides are moved to M6 and M7 (below), the same tree gives a
+fabric skew of 48 ps routed (run 09). A trial that left a branch net whole
+wherever the split would lengthen the net above gave 50 ps, and a core skew
+of 110 ps against 103 ps, so the split was kept.
 
 The tree builds no dummy loads. In run 06 it hung large inverters
 (CKINVDCx20) on trunk nets for balance, which gave one trunk net 400 ps of
@@ -456,10 +457,14 @@ port budgets count from the built tree's mean arrival, and setup and hold
 are repaired. ``scan_en`` is left free during repair, so the scan paths get
 hold buffers for the shift mode as well. The global router is given M6 and
 M7 for clock nets that drive no register or macro, and M2 to M7 for leaf
-nets and signals. It does not hold every trunk net to that range. After the
-repairs of the global-route stage a few trunk nets have guides on M2 to M5
-away from their pins, and the rule report after the last ECO counts what is
-left below M6 in the routed wires.
+nets and signals. It does not hold trunk nets to that range: in run 08,
+178 of 199 trunk nets had guides on M2 to M5 away from their pins. At the
+end of the global-route stage, and in the ECO for the trunk nets it routes
+again, every guide of a trunk net below M6 that does not lie at a pin is
+moved to M6 and M7, and each pin gets a stack of guides on M1 to M7 over
+the pin and one gcell around it (``flow/trunks.tcl``). The rule report
+after the last ECO counts what is left below M6 in the routed wires: 58
+short jogs near the pin stacks in run 10, against 181 segments in run 08.
 
 Checks
 ------

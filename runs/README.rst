@@ -129,3 +129,23 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - 0
      - 6 router markers; kit DRC clean
      - 49,065
+   * - 09 trunk guides on M6 and M7
+     - 526f14e, flow 3204135
+     - GDS, ECO, hand-off views, whole sign-off
+     - 66,199 final
+     - 0.0 extracted, after the ECO (+1.0 at sign-off)
+     - 0
+     - -19.1 at FF, one SRAM data pin
+     - 0
+     - 8 router shorts; kit DRC clean
+     - 49,065
+   * - 10 hold ECO
+     - 526f14e, flow bd9c878
+     - GDS, both ECOs, hand-off views, whole sign-off
+     - 66,203 final
+     - +0.8 at sign-off
+     - 0
+     - met (+5.0)
+     - 0
+     - 8 router shorts; kit DRC clean
+     - 49,065
