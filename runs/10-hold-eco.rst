@@ -75,7 +75,10 @@ tracks pass), and the clock-tree check on core skew (103.2 ps at SS,
 88.3 ps at FF) and insertion delay (397.3 ps); the fabric skew (47.6 ps)
 passes. Idle power is 3.5% of full load (1.460 of 41.563 mW), 99.3% of
 core flops are gated, SLVT is 4.4% of 66,203 cells, and scan shift, the
-four-state reset check and the floorplan and scan checks pass. OWNFAULTS
+four-state reset check and the floorplan and scan checks pass.
+Each of the own layout checks failed on its damaged input, as it must
+(``own-faults``). ``make signoff`` ended with 2 of 9 own checks and the
+sign-off run failed.
 
 What follows
 ------------

@@ -74,9 +74,9 @@ drop, parasitics, the constraints and exceptions, setup and hold in every
 mode and at every corner, slew and capacitance, the port budgets and skew
 at port registers, the SLVT and gated shares, idle power, scan shift and
 the four-state reset check. CI passed 15 of 15 steps through `.ci/run` in
-a clean clone of 92cc455 in 25 minutes. The commits after it change the
-stages after placement, the pending list and the documents, none of which
-CI runs.
+a clean clone of 822bb92 in 27 minutes, beside a sign-off run on the same
+machine. The commits after it change only the documents and the layout
+picture.
 
 Open, each with its figure in `signoff/pending`:
 
