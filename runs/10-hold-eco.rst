@@ -20,9 +20,10 @@ of the first ECO's router markers again, and extracts. Fill reads its
 database.
 
 The stage found 4 endpoints under the 5 ps margin, added 4 hold buffers
-and routed 15 nets again, 7 of them marker nets of ECO cells. Its own
+and routed 15 nets again: the nets of the new buffers and those marker
+nets that still had a global route. Its own
 extraction read WNS 0, TNS 0 and hold +5.0 ps, with no pin over the slew
-or capacitance limit. The router ended at 7 markers after its six
+or capacitance limit. The router ended at 7 markers after its
 iterations (118, 12, 12, 11, 11, 7, 7), the same seven shorts as before:
 each joins a net that the first ECO routed with a net whose wires it kept,
 and the kept nets have no global route left to be routed on.
