@@ -81,6 +81,56 @@ dict for {net iterms} $late_loads {
 }
 puts "$added slew buffers on routed nets with loads over the limit"
 
+# clock pins behind long leaf wires
+# The leaf split of the clock tree stage can leave one leaf net on both sides
+# of an SRAM, and the router then takes its wire round the end of the macro.
+# In run 10 that gave command_data[26]/CLK 137 ps of slew at the typical
+# corner, against 60 ps allowed, behind about 110 um of M2 and M3, and
+# req_data[230]/CLK 68 ps. Each register clock pin over 40 ps at the slow
+# corner moves to a copy of its leaf buffer, fed from the same net and placed
+# at the pin, so the register keeps its depth in the tree. Every other
+# register clock pin of run 10 read under 30 ps.
+set clock_slew_limit 40.0
+set far_clock_pins {}
+set worst_clock_slew 0.0
+foreach pin [get_pins -hierarchical */CLK] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  set worst_clock_slew [expr {max($worst_clock_slew, $slew)}]
+  if {$slew > $clock_slew_limit} {
+    dict lappend far_clock_pins [$iterm getNet] $iterm
+    puts [format "clock pin %s at %.1f ps" [get_full_name $pin] $slew]
+  }
+}
+set clock_nets_split {}
+set copies 0
+dict for {net iterms} $far_clock_pins {
+  set leaf [[$net getFirstOutput] getInst]
+  set copy [odb::dbInst_create $block [$leaf getMaster] eco_clock_$copies]
+  set copy_net [odb::dbNet_create $block eco_clock_net_$copies]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $copy setPlacementStatus PLACED
+  lappend clock_nets_split $net
+  incr copies
+}
+puts [format "%d leaf buffer copies for clock pins over %.0f ps, worst %.1f ps" \
+  $copies $clock_slew_limit $worst_clock_slew]
+
 # repair
 set_dont_use [delay_cells]
 # Sign-off derates the wires by 5%, which took 91 signal pins of run 07 just
@@ -144,6 +194,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $clock_nets_split {
+  dict set touched [$net getName] $net
 }
 # In run 07 the three nets of one cell that compared unchanged had lost
 # their wires during repair and were left with neither wire nor route, so
