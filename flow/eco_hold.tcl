@@ -34,20 +34,22 @@ global_route -start_incremental
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 5
 
 # router markers of the first ECO
-set channel [open $build_dir/reports/eco/route_drc.rpt]
-set marker_nets {}
-foreach line [split [read $channel] \n] {
-  foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
-    set net [$block findNet [string map {\\ {}} $name]]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      lappend marker_nets $net
-    }
-  }
-}
-close $channel
-puts "[llength [lsort -unique $marker_nets]] signal nets at the first ECO's router markers"
+set marker_nets [ttr_marker_nets $build_dir/reports/eco/route_drc.rpt]
+puts "[llength $marker_nets] signal nets at the first ECO's router markers"
+ttr_eco_reroute $before $report_dir $marker_nets
 
-ttr_eco_reroute $before $report_dir [lsort -unique $marker_nets]
+# Markers left by this pass have their nets routed again, twice at most,
+# each time with the wires of every other net in place.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set marker_nets [ttr_marker_nets $report_dir/route_drc.rpt]
+  if {[llength $marker_nets] == 0} {
+    break
+  }
+  file rename -force $report_dir/route_drc.rpt $report_dir/route_drc_pass$pass.rpt
+  puts "pass [expr {$pass + 1}]: [llength $marker_nets] signal nets at router markers"
+  global_route -start_incremental
+  ttr_eco_reroute [ttr_eco_snapshot] $report_dir $marker_nets
+}
 
 write_db $build_dir/6_eco_hold.odb
 

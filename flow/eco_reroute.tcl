@@ -92,6 +92,29 @@ proc ttr_guides_from_wire {net} {
   }
 }
 
+# Signal nets named in a detailed router marker report. The report escapes
+# brackets as the database does, so each name is looked up as written. In
+# run 12 the names were looked up unescaped, the two nets with brackets were
+# dropped, and the two shorts left were both against those nets.
+proc ttr_marker_nets {report} {
+  set block [ord::get_db_block]
+  set channel [open $report]
+  set nets {}
+  foreach line [split [read $channel] \n] {
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "marker net $name of $report not in the database"
+      }
+      if {[$net getSigType] eq "SIGNAL"} {
+        lappend nets $net
+      }
+    }
+  }
+  close $channel
+  return [lsort -unique $nets]
+}
+
 # Cells as they are before an ECO, so that only what it adds or moves is
 # legalized and routed again.
 proc ttr_eco_snapshot {} {
