@@ -1,4 +1,4 @@
-# Rivanna-TTR hold ECO on the extracted wires of the first ECO
+# Rivanna-TTR setup and hold ECO on the extracted wires of the first ECO
 source flow/setup.tcl
 source flow/rules.tcl
 source flow/repair.tcl
@@ -31,6 +31,14 @@ puts [exec cat $report_dir/wns_before.rpt]
 
 set before [ttr_eco_snapshot]
 global_route -start_incremental
+
+# The first ECO's new routes move setup too. In run 13 its extraction read
+# -5.9 ps at low_match_c21[0], whose path met setup in run 10 through the
+# same cells and arrived 7 ps later after the ECO's routing. Setup is
+# repaired here before hold, on the same extraction.
+set_dont_use [delay_cells]
+repair_timing -setup -setup_margin 5 -max_utilization 70
+unset_dont_use [delay_cells]
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 5
 
 # router markers of the first ECO
