@@ -47,16 +47,22 @@ puts "[llength $marker_nets] signal nets at the first ECO's router markers"
 ttr_eco_reroute $before $report_dir $marker_nets
 
 # Markers left by this pass have their nets routed again, twice at most,
-# each time with the wires of every other net in place.
+# together with the nets that have a wire within 0.5 um of a marker. In run 14
+# three passes over the marker nets alone left the short between net3509
+# and net11368 where it was, beside a slew buffer of the first ECO. The
+# wires around a marker are routed again as well, so that the router has
+# room to move both nets.
 for {set pass 1} {$pass <= 2} {incr pass} {
   set marker_nets [ttr_marker_nets $report_dir/route_drc.rpt]
   if {[llength $marker_nets] == 0} {
     break
   }
+  set nearby [ttr_nets_near_markers $report_dir/route_drc.rpt 0.5]
   file rename -force $report_dir/route_drc.rpt $report_dir/route_drc_pass$pass.rpt
-  puts "pass [expr {$pass + 1}]: [llength $marker_nets] signal nets at router markers"
+  set nets [lsort -unique [concat $marker_nets $nearby]]
+  puts "pass [expr {$pass + 1}]: [llength $marker_nets] signal nets at router markers, [llength $nets] with their neighbours"
   global_route -start_incremental
-  ttr_eco_reroute [ttr_eco_snapshot] $report_dir $marker_nets
+  ttr_eco_reroute [ttr_eco_snapshot] $report_dir $nets
 }
 
 write_db $build_dir/6_eco_hold.odb

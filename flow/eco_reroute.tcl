@@ -115,6 +115,71 @@ proc ttr_marker_nets {report} {
   return [lsort -unique $nets]
 }
 
+# Signal nets with a wire within a margin of any marker of a report, on
+# the marker's layer or the layers next to it. Nets of more than 16 pins
+# are left in place, since routing one again would move its wires over the
+# whole block (the scan enables among them).
+proc ttr_nets_near_markers {report margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set tech [[ord::get_db] getTech]
+  set reach [expr {round($margin * $dbu)}]
+  set channel [open $report]
+  set boxes {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer_name]} {
+      set level [[$tech findLayer $layer_name] getRoutingLevel]
+      lappend boxes [list [expr {round($x1 * $dbu) - $reach}] [expr {round($y1 * $dbu) - $reach}] \
+        [expr {round($x2 * $dbu) + $reach}] [expr {round($y2 * $dbu) + $reach}] $level]
+    }
+  }
+  close $channel
+  set nets {}
+  if {[llength $boxes] == 0} {
+    return $nets
+  }
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] > 16} {
+      continue
+    }
+    $iterator begin [$net getWire]
+    set near 0
+    while {!$near && [$iterator getNextPath $path]} {
+      while {!$near && [$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set levels [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+        } else {
+          set levels [list [[$shape getTechLayer] getRoutingLevel]]
+        }
+        foreach box $boxes {
+          lassign $box bx1 by1 bx2 by2 level
+          if {[$shape xMin] >= $bx2 || [$shape xMax] <= $bx1 || [$shape yMin] >= $by2 || [$shape yMax] <= $by1} {
+            continue
+          }
+          foreach shape_level $levels {
+            if {abs($shape_level - $level) <= 1} {
+              set near 1
+            }
+          }
+        }
+      }
+    }
+    if {$near} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # Cells as they are before an ECO, so that only what it adds or moves is
 # legalized and routed again.
 proc ttr_eco_snapshot {} {
