@@ -285,9 +285,17 @@ proc ttr_eco_reroute {before report_dir extra_nets} {
     dict set touched [$net getName] $net
   }
 
+  # A net that the first ECO left alone has no guides either, and the
+  # incremental global route leaves out a net whose cell only changed its
+  # threshold voltage. In run 14 such a net (net5837, behind a VT swap) lost
+  # its wires and was never routed again, so each touched net without guides
+  # gets them from its own wires before they go.
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
+      if {[llength [$net getGuides]] == 0} {
+        ttr_guides_from_wire $net
+      }
       odb::dbWire_destroy $wire
     }
   }
@@ -311,6 +319,9 @@ proc ttr_eco_reroute {before report_dir extra_nets} {
     }
   }
   puts "$guided of [dict size $touched] touched nets have a global route"
+  if {$guided < [dict size $touched]} {
+    error "[expr {[dict size $touched] - $guided}] touched nets have no global route and would be left without wires"
+  }
   set trunks [lmap net [ttr_trunk_nets] {expr {[dict exists $touched [$net getName]] ? $net : [continue]}}]
   puts "[ttr_lift_trunk_guides $trunks] guides of [llength $trunks] touched trunk nets moved to M6 and M7"
   # The router stops after the guide-tile iterations. On run 06 the markers
