@@ -285,20 +285,6 @@ proc ttr_eco_reroute {before report_dir extra_nets} {
     dict set touched [$net getName] $net
   }
 
-  # A net that the first ECO left alone has no guides either, and the
-  # incremental global route leaves out a net whose cell only changed its
-  # threshold voltage. In run 14 such a net (net5837, behind a VT swap) lost
-  # its wires and was never routed again, so each touched net without guides
-  # gets them from its own wires before they go.
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      if {[llength [$net getGuides]] == 0} {
-        ttr_guides_from_wire $net
-      }
-      odb::dbWire_destroy $wire
-    }
-  }
   puts "$changed cells added, resized or moved; [dict size $touched] nets routed again"
 
   # The database still holds every net's global route from the routing stage,
@@ -312,6 +298,23 @@ proc ttr_eco_reroute {before report_dir extra_nets} {
   }
   global_connect
   global_route -end_incremental
+
+  # The incremental global route can leave a touched net without guides. In
+  # run 14 the hold ECO's setup repair swapped the threshold voltage of
+  # place5838, and its output net5837 (56 pins), which the first ECO had
+  # left alone, came out of the global route with no guides, so the detailed
+  # router never routed it again. Such a net gets guides from its own wires
+  # before they are removed.
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      if {[llength [$net getGuides]] == 0} {
+        puts "guides for [$net getName] drawn from its wires"
+        ttr_guides_from_wire $net
+      }
+      odb::dbWire_destroy $wire
+    }
+  }
   set guided 0
   foreach net [dict values $touched] {
     if {[llength [$net getGuides]] > 0} {
