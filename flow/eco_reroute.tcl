@@ -296,15 +296,25 @@ proc ttr_eco_reroute {before report_dir extra_nets} {
       $net clearGuides
     }
   }
+  # In run 14 the setup repair swapped place5838 for its other threshold
+  # voltage, and its output net5837 (56 pins), which the first ECO had left
+  # alone, came out of the incremental global route without guides, so the
+  # detailed router never routed it again. The driver of every touched net
+  # that has neither wires nor guides here is connected again, which hands
+  # the net to the global route.
+  foreach net [dict values $touched] {
+    if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0 && [$net getFirstOutput] ne "NULL"} {
+      set driver [$net getFirstOutput]
+      puts "[$net getName] handed to the global route"
+      $driver disconnect
+      $driver connect $net
+    }
+  }
   global_connect
   global_route -end_incremental
 
-  # The incremental global route can leave a touched net without guides. In
-  # run 14 the hold ECO's setup repair swapped the threshold voltage of
-  # place5838, and its output net5837 (56 pins), which the first ECO had
-  # left alone, came out of the global route with no guides, so the detailed
-  # router never routed it again. Such a net gets guides from its own wires
-  # before they are removed.
+  # A touched net that still has wires but no guides gets them from its
+  # wires before they are removed.
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -323,7 +333,8 @@ proc ttr_eco_reroute {before report_dir extra_nets} {
   }
   puts "$guided of [dict size $touched] touched nets have a global route"
   if {$guided < [dict size $touched]} {
-    error "[expr {[dict size $touched] - $guided}] touched nets have no global route and would be left without wires"
+    set unguided [lmap net [dict values $touched] {expr {[llength [$net getGuides]] ? [continue] : [$net getName]}}]
+    error "touched nets without a global route would be left without wires: $unguided"
   }
   set trunks [lmap net [ttr_trunk_nets] {expr {[dict exists $touched [$net getName]] ? $net : [continue]}}]
   puts "[ttr_lift_trunk_guides $trunks] guides of [llength $trunks] touched trunk nets moved to M6 and M7"
