@@ -180,6 +180,28 @@ proc ttr_nets_near_markers {report margin} {
   return $nets
 }
 
+# Guides over the box of a net's pins, 2 um wider on every side, on M1 to M5.
+proc ttr_guides_over_pins {net} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set margin [expr {round(2.0 * [$block getDefUnits])}]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set box [odb::new_Rect [expr {[lindex $xs 0] - $margin}] [expr {[lindex $ys 0] - $margin}] \
+    [expr {[lindex $xs end] + $margin}] [expr {[lindex $ys end] + $margin}]]
+  for {set level 1} {$level <= 5} {incr level} {
+    set layer [$tech findRoutingLayer $level]
+    odb::dbGuide_create $net $layer $layer $box 0
+  }
+}
+
 # Cells as they are before an ECO, so that only what it adds or moves is
 # legalized and routed again.
 proc ttr_eco_snapshot {} {
@@ -296,32 +318,27 @@ proc ttr_eco_reroute {before report_dir extra_nets} {
       $net clearGuides
     }
   }
-  # In run 14 the setup repair swapped place5838 for its other threshold
-  # voltage, and its output net5837 (56 pins), which the first ECO had left
-  # alone, came out of the incremental global route without guides, so the
-  # detailed router never routed it again. The driver of every touched net
-  # that has neither wires nor guides here is connected again, which hands
-  # the net to the global route.
-  foreach net [dict values $touched] {
-    if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0 && [$net getFirstOutput] ne "NULL"} {
-      set driver [$net getFirstOutput]
-      puts "[$net getName] handed to the global route"
-      $driver disconnect
-      $driver connect $net
-    }
-  }
   global_connect
   global_route -end_incremental
 
-  # A touched net that still has wires but no guides gets them from its
-  # wires before they are removed.
+  # A touched net that the incremental global route left without guides
+  # gets them from its own wires before they are removed, or, once it has
+  # lost them, over the box of its pins. The resizer removes the wires of a
+  # cell it swaps, and in runs 14 to 18 the global route did not take up
+  # net5837 (56 pins), the output of place5838 after the setup repair swapped
+  # it for its other threshold voltage, even with its driver connected again.
   foreach net [dict values $touched] {
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      if {[llength [$net getGuides]] == 0} {
+    if {[llength [$net getGuides]] == 0} {
+      if {$wire ne "NULL"} {
         puts "guides for [$net getName] drawn from its wires"
         ttr_guides_from_wire $net
+      } else {
+        puts "guides for [$net getName] drawn over its pins"
+        ttr_guides_over_pins $net
       }
+    }
+    if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
