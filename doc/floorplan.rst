@@ -439,6 +439,17 @@ fabric skew of 48 ps routed (run 09). A trial that left a branch net whole
 wherever the split would lengthen the net above gave 50 ps, and a core skew
 of 110 ps against 103 ps, so the split was kept.
 
+The split does not look at the macros. A leaf whose registers lie on both
+sides of an SRAM keeps one buffer, which legalization moves off the macro
+to one side, and the router then takes the wire round the end of the
+macro. In run 10 that left ``command_data[26]/CLK`` at 137 ps at the
+typical corner, behind about 110 um of M2 and M3. The first ECO repairs
+such pins on the routed wires. Every register clock pin over 40 ps at the
+slow corner moves to a copy of its leaf buffer, fed from the same net and
+placed at the pin, so the register keeps its depth in the tree. In run 13
+this moved four pins, and the worst register clock pin fell to 28 ps at
+the slow corner.
+
 The tree builds no dummy loads. In run 06 it hung large inverters
 (CKINVDCx20) on trunk nets for balance, which gave one trunk net 400 ps of
 slew. That net also ran 110 um on M4 and M5, and a dummy load may make the

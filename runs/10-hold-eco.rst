@@ -84,9 +84,9 @@ sign-off run failed.
 What follows
 ------------
 
-- The shorts. A third pass was tried on run 10's hold-ECO database
-  with the kept nets of the markers given guides drawn around their own
-  wires (two gcells wide, on each wire's layer and the layers next to
+- The shorts. A third pass (run 11 in the runs table) was tried on run
+  10's hold-ECO database with the kept nets of the markers given guides
+  drawn around their own wires (two gcells wide, on each wire's layer and the layers next to
   it), so that they too are routed again. The router went from 145
   markers in its first iteration to 2 (``net11364`` to
   ``u_back.key[78]$_DFF_P_.Q`` and ``net11359`` to ``_46514_``, both on

@@ -149,3 +149,43 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - 0
      - 8 router shorts; kit DRC clean
      - 49,065
+   * - 11 guides for kept marker nets, a pass on run 10's hold-ECO database
+     - 526f14e, flow 006c36e
+     - one more routing pass of the marker nets, trial
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2 router shorts
+     - 49,065
+   * - 12 hold ECO with guides for kept nets
+     - 526f14e, flow 006c36e
+     - hold ECO, stopped
+     - -
+     - 0.0 extracted, after the hold ECO
+     - 0
+     - met (+5.0)
+     - 0
+     - 2 router shorts
+     - 49,065
+   * - 13 leaf buffer copies at slow clock pins
+     - 526f14e, flow a759092
+     - first ECO, stopped in the hold ECO
+     - -
+     - -5.9 extracted, after the first ECO
+     - -0.006
+     - -23.0 before the hold ECO
+     - 0
+     - 8 router shorts after the first ECO
+     - 49,065
+   * - 14 setup repair in the hold ECO
+     - 526f14e, flow e9fb605
+     - GDS; stopped in the hand-off views on a net without wires
+     - -
+     - 0.0 extracted, after the hold ECO
+     - 0
+     - met (+5.0)
+     - 0
+     - 1 router short; 1 net unrouted
+     - 49,065
