@@ -189,3 +189,13 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - 0
      - 1 router short; 1 net unrouted
      - 49,065
+   * - 19 hold ECO with routing passes at the markers
+     - 526f14e, flow 8d96d3b
+     - GDS, both ECOs, hand-off views, whole sign-off
+     - 66,220 final
+     - met at sign-off (0.0 on the hold ECO's extraction)
+     - 0
+     - met (+2.8 on the hold ECO's extraction)
+     - 0
+     - 1 router short; kit DRC and LVS clean
+     - 49,065

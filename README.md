@@ -13,44 +13,56 @@ block of about 61,000 cells and twelve SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed database of run 10 before fill, drawn by
-`make picture-routed`: standard cells in blue, the SRAM macros in red. The
-stream enters on the west, the tunnel table fills the east half, and the
-channels between the macro pairs carry the compare logic.
+The picture is the routed database of run 19 after both ECO stages and
+before fill, drawn by `make picture-routed`: standard cells in blue, the
+SRAM macros in red. The stream enters on the west, the tunnel table fills
+the east half, and the channels between the macro pairs carry the compare
+logic.
 
-**Status.** Not signed off. Run 10 (`runs/10-hold-eco.rst`) built the
-frozen RTL (526f14e) with flow commit bd9c878 through the clock tree,
-routing, both ECO stages, fill, GDS and the hand-off views, and ran the
-whole `signoff` command in both modes and at every corner with the pending
-list of commit 458ba4a. Its stages up to the first ECO are run 09's
-(`runs/09-trunk-guides.rst`, flow commit 3204135), taken over with their
-content stamps, and synthesis to placement are run 08's. Run 10 ended
-SIGNOFF OPEN: 24 checks passed, and routing, LVS and clocks are open. Setup, hold and slew are met in every mode and at every corner.
-Open are seven M2 shorts left by the ECO (routing and LVS) and the slew at
-two register clock pins at the typical corner. Its figures are in
-`runs/signoff.csv`. Of the project's own checks, the trunk-layer rule and
-the clock tree's skew and insertion targets fail, and the other seven pass.
-The figures come from run 10 unless the row names another source.
+**Status.** Not signed off. Run 19 (`runs/19-hold-eco-passes.rst`) built
+the frozen RTL (526f14e) with flow commit 8d96d3b through both ECO stages,
+fill, GDS and the hand-off views, and started the whole `signoff` command
+in both modes and at every corner. Its stages up to detailed routing are run
+09's and 10's (flow 3204135), its first ECO is run 13's (flow a759092),
+and synthesis to placement are run 08's, each taken over with its content
+stamps, since those stages and their inputs are unchanged at 8d96d3b. The
+sign-off of `make signoff` (pending list of commit 64bf1d8) passed every
+check that had ended when this commit was made, among them setup and hold
+in both modes at every corner, slew and capacitance, the clock-pin slew,
+port skew, DRC and IR drop. LVS passed as well and was marked failed only
+because a pending row still expected it to fail. That row is removed
+(commit 549d5fd), and a second `signoff run --record` of the same layout
+with that list was still running when this commit was made, as was the
+routing check of the first. The router's own report holds one M2 short,
+between a clock leaf net and the output of an ECO buffer, which stands in
+`signoff/pending`. `runs/signoff.csv` still holds run 10's figures. Of the
+project's own checks, the trunk-layer rule and the clock tree's skew and
+insertion targets fail. The check that each own check fails on a damaged
+input timed out in its scan-shift simulation on the loaded machine, and
+the other six pass.
+The figures come from run 19 unless the row names another source.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV, 28 ps uncertainty | 941.176 ps, WNS >= 0 | setup met | run 10 sign-off |
-| hold at SS and FF, both modes | met | met at every corner in both modes | run 10 sign-off |
-| fabric clock, 60 ps uncertainty | 2 ns | setup and hold met; port registers within 100 ps of their mean | run 10 sign-off |
-| scan shift at 100 MHz | met | setup and hold met; all 16 chains shift correctly in simulation of the final netlist | run 10 sign-off, `scripts/scan_shift.sh` |
+| core clock at SS, 0.63 V, 100 C, OCV, 28 ps uncertainty | 941.176 ps, WNS >= 0 | setup met | run 19 sign-off |
+| hold at SS and FF, both modes | met | met at every corner in both modes | run 19 sign-off |
+| fabric clock, 60 ps uncertainty | 2 ns | setup and hold met; port registers within 100 ps of their mean | run 19 sign-off |
+| scan shift at 100 MHz | met | setup and hold met; all 16 chains shift correctly in simulation of the final netlist | run 19 sign-off, `scripts/scan_shift.sh` |
 | packet rate | 531 Mpps | 531.25 Mpps | bench `workload` at 526f14e |
 | last header beat to `desc_valid` | 26 cycles | 21 (20 for two-beat packets) | bench `workload` at 526f14e |
 | outline | 1.4:1 at 46% | 262.224 x 187.110 um core, 1.401, 46.02% | run 05 floorplan |
-| pin edges, macro orientation, chains | plan | all 25 floorplan and scan checks pass | run 10, `flow/check_floorplan.tcl` |
+| pin edges, macro orientation, chains | plan | all 25 floorplan and scan checks pass | run 19, `flow/check_floorplan.tcl` |
 | signal layers | M1 to M7 | M2 to M7 | run 10 sign-off |
 | static IR drop per rail | 2.5% | 0.84% on VDD, 1.34% on VSS with the specification's macro powers (estimate: typical-only SRAM views) | run 10 sign-off |
-| slew and capacitance | 320 ps | met at every corner | run 10 sign-off |
-| SLVT share | 28% of cells | 4.4% of 66,203 cells | run 10, `scripts/slvt_share.py` |
-| idle power / full load | 15% | 3.5% (1.460 of 41.563 mW, standard cells, SS) | run 10, `scripts/idle_power.sh` |
-| core flops behind clock gates | 90% | 99.3% (15,283 of 15,386) | run 10, `scripts/gated_share.py` |
-| three manufacturability rules after the last ECO | held | padding and reserved tracks held; 58 clock trunk segments below M6 more than 2 um from a pin | run 10, `scripts/check_rules.tcl` |
-| DRC, LVS, routing | clean | kit DRC clean; 8 M2 shorts in the router rules after the ECO, which LVS sees as 7 shorts | run 10 sign-off |
-| no control output unknown after reset | met | met in Icarus from an all-unknown start | run 10, `scripts/reset_x_check.sh` |
+| slew and capacitance | 320 ps | met at every corner | run 19 sign-off |
+| slew at every clock pin, typical corner | 60 ps | met (run 10: 137.4 ps at `command_data[26]/CLK`) | run 19 sign-off |
+| clock skew and insertion (the specification's own targets) | core 60 ps skew, 300 ps insertion; fabric 80 ps skew | core 104.0 ps at SS, 88.5 ps at FF, 398.0 ps; fabric 31.0 ps at SS | run 19, `scripts/check_clock_tree.tcl` |
+| SLVT share | 28% of cells | 4.4% of 66,220 cells | run 19, `scripts/slvt_share.py` |
+| idle power / full load | 15% | 3.5% (1.466 of 41.576 mW, standard cells, SS) | run 19, `scripts/idle_power.sh` |
+| core flops behind clock gates | 90% | 99.3% (15,283 of 15,386) | run 19, `scripts/gated_share.py` |
+| three manufacturability rules after the last ECO | held | padding and reserved tracks held; 60 clock trunk segments below M6 more than 2 um from a pin (49 um, against 10,054 um on M6 and M7) | run 19, `scripts/check_rules.tcl` |
+| DRC, LVS, routing | clean | kit DRC and LVS clean; 1 M2 short in the router's report after the hold ECO | run 19 sign-off and hold ECO |
+| no control output unknown after reset | met | met in Icarus from an all-unknown start | run 19, `scripts/reset_x_check.sh` |
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -69,38 +81,43 @@ change needs a reason from a report, a review or a failing test.
 Closed: the function (bench, coverage, 90% of mutants and 95% of control
 mutants killed, gate-level runs on the synthesized and final netlists,
 equivalence, the RTL comparison, structure, crossings), the packet rate and
-latency, the outline, placement, macros, grid, DRC, power and static IR
-drop, parasitics, the constraints and exceptions, setup and hold in every
-mode and at every corner, slew and capacitance, the port budgets and skew
-at port registers, the SLVT and gated shares, idle power, scan shift and
-the four-state reset check. CI passed 15 of 15 steps through `.ci/run` in
-a clean clone of 822bb92 in 27 minutes, beside a sign-off run on the same
-machine. The commits after it change only the documents and the layout
-picture.
+latency, the outline, placement, macros, grid, DRC, LVS, power and static
+IR drop, parasitics, the constraints and exceptions, setup and hold in
+every mode and at every corner, slew and capacitance, the clock-pin slew,
+the port budgets and skew at port registers, the SLVT and gated shares,
+idle power, scan shift and the four-state reset check. CI passed 15 of 15
+steps through `.ci/run` in a clean clone of 104b195 in 26 minutes, beside
+a hold ECO run on the same machine. The commits after it change only the
+pending list, the documents and the layout picture.
 
 Open, each with its figure in `signoff/pending`:
 
-- Routing and LVS: seven shorts on M2 after the ECO. Each joins a net that
-  the first ECO routed again with a net whose wires it kept. Those kept
-  nets have no global route left after the ECO, so the hold ECO, which
-  routes the marker nets again, could only move the ECO's own nets, and
-  the shorts stayed. Commit 006c36e, after run 10, gives the kept nets
-  guides around their own wires so that they are routed again too. Tried
-  as a third pass on run 10's database it left 2 of the 7 shorts. It has
-  not been through sign-off, so `make signoff` at this commit builds a
-  final database that differs from run 10's in those nets.
-- Clock-pin slew at the typical corner: two pins over 60 ps, worst
-  `command_data[26]/CLK` at 137 ps. The split of wide leaf nets took that
-  leaf down to two registers 24 um apart.
+- Routing: one M2 short after the hold ECO, between the clock leaf net
+  `clknet_leaf_21_u_back.tunnel_gated_clk` and `net11368` at the output
+  pin of `load_slew11385`, a slew buffer that the first ECO added. LVS of
+  the same layout passes. The hold ECO routes the nets of each marker left
+  after its pass again, with the signal nets of up to 16 pins within
+  0.5 um of it, twice at most. The clock net is not a signal net, so its
+  wire there stayed fixed, and the short stayed through both passes
+  (runs 14 and 19). Routing the leaf clock nets of a marker again, or
+  moving the buffer by a site, are the next steps.
 - The clock tree's own targets (the specification's, not the command's):
-  core skew 103 ps at SS and 88 ps at FF against 60 ps, and insertion delay
-  397 ps against 300 ps. The register file's latest leaves hang on branch
-  nets up to 128 um long. The fabric tree meets its 80 ps.
-- Clock trunk layers: 58 trunk segments below M6 more than 2 um from a pin
+  core skew 104.0 ps at SS and 88.5 ps at FF against 60 ps, and insertion
+  delay 398.0 ps against 300 ps. The register file's latest leaves hang on
+  branch nets up to 128 um long. The fabric tree meets its 80 ps with
+  31.0 ps.
+- Clock trunk layers: 60 trunk segments below M6 more than 2 um from a pin
   (181 in run 08), 49 um of trunk wire below M6 away from the stubs at
-  pins against 10,227 um on M6 and M7. The global router's guides of trunk
-  nets are now moved to M6 and M7 before detailed routing; what is left
-  are short jogs beside the via stacks down to the pins.
+  pins against 10,054 um on M6 and M7. The global router's guides of trunk
+  nets are moved to M6 and M7 before detailed routing; what is left are
+  short jogs beside the via stacks down to the pins.
+- The clock-tree stage splits wide leaf nets without looking at the
+  macros, so a leaf can keep registers on both sides of an SRAM. The first
+  ECO repairs the clock pins behind such leaves (four in run 13), but the
+  stage itself still builds them.
+- The hold ECO ends at +2.8 ps of hold on its own extraction, under the
+  5 ps margin that its repair keeps, because nets are routed again after
+  the repair.
 - The clock-tree stage did not repeat exactly at a fixed thread count:
   run 09's database differs from run 08's although both logs are the same.
 - During shift the SRAMs are written with scan data, because the wrappers
@@ -145,6 +162,13 @@ make ci         # the CI steps; the test command of this repository
 
 The stages are synthesis, floorplan, power grid, placement (with scan
 stitching), clock tree, global route with repair, detailed route, ECO on
-the routed database, a hold ECO on the ECO's extraction, and fill. Each saves a database in `build/ttr/` and
-reruns when the content of its inputs changes. `build/` may be a link to a
-folder elsewhere. From a clean checkout `make signoff` takes about four hours on 8 threads (stage times: synthesis and floorplan 5, grid 3 and placement 14 minutes in run 07; clock tree 4, global route 27, detailed route 58 and ECO 27 minutes in run 09; hold ECO 30, fill, GDS and hand-off views 15 minutes, sign-off about 40 and the own checks about 25 in run 10).
+the routed database, a setup and hold ECO on the ECO's extraction, and
+fill. Each saves a database in `build/ttr/` and reruns when the content of
+its inputs changes. `build/` may be a link to a folder elsewhere. From a
+clean checkout `make signoff` takes about five hours on 8 threads. The
+stage times were 5 minutes for synthesis and floorplan, 3 for the grid and
+14 for placement in run 07, 4 for the clock tree, 27 for global route, 58
+for detailed route and 27 for the ECO in run 09, 75 for the setup and hold
+ECO with its three routing passes in run 19, and 15 for fill, GDS and the
+hand-off views, about 40 for sign-off and about 25 for the own checks in
+run 10.
