@@ -70,20 +70,51 @@ Sign-off
 --------
 
 ``signoff run`` in ``make signoff`` judged run 19's final database, GDS
-and hand-off views in both modes and at every corner. Every check that
-had finished by the time this record was written passed, among them
-setup and hold (``slack``, 42 of 42), the clock-pin slew and port skew
-(``clocks``, 16 of 16), DRC and IR drop. LVS passed too, and failed only
-on its pending row::
+and hand-off views in both modes and at every corner, and ended::
 
+    SIGNOFF FAIL ttr (not signed off): 25 passed; failed: routing, lvs
     FAIL  lvs          7 of 8 items passed, 778 s
             fail pending/*: nothing fails under the pending row ttr:lvs: remove the row
+    FAIL  routing      5 of 6 items passed, 3455 s
+            fail pending/*: nothing fails under the pending row ttr:routing: remove the row
 
-The row was removed (commit 549d5fd) and ``signoff run --record`` ran again
-on the same build in a clone of that commit, with its own output folder.
-The second run and the routing check of the first had not ended when
-this record was written. The router's own report after the hold ECO holds
-the one short above, and ``signoff/pending`` lists it under routing.
+Both failures are pending rows that expected a short. The command's router
+rule check found 0 shorts, 0 rule violations and 0 open nets, and LVS
+passed. The detailed router's own report after the hold ECO still holds
+the short above, and why the two differ was not read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 10
+     - run 19
+   * - setup, SS
+     - +0.8 ps
+     - +6.5 ps (``s_tuser[47]`` to ``u_front.packet_data[164]``)
+   * - hold
+     - +5.0 ps
+     - +2.8 ps
+   * - clock-pin slew at TT (60 ps)
+     - 2 pins over, 137.4 ps
+     - met
+   * - port skew
+     - met
+     - met
+   * - router rule check
+     - 8 M2 shorts
+     - clean
+   * - LVS
+     - 7 shorts
+     - clean
+   * - DRC, IR drop, power
+     - clean, 0.84% / 1.34%, 48.3 mW
+     - clean, 0.84% / 1.34%, 48.3 mW
+
+Its figures are in ``runs/signoff.csv`` (``--record``). The two rows were
+removed (commits 549d5fd and 92ad462), and ``signoff run --record`` was
+started again on the same build in a clone of 92ad462, with its own output
+folder. That run had not ended when this record was written.
 
 Own checks
 ----------
