@@ -122,6 +122,11 @@ their figures):
 - The hold ECO ends at +2.8 ps of hold on its own extraction, under the
   5 ps margin that its repair keeps, because nets are routed again after
   the repair.
+- The fault check of the own checks (`make own-faults`) saw the rules and
+  clock-tree checks fail on their damaged inputs in run 19, but its
+  scan-shift simulation with two chains swapped stopped at its 900 s limit
+  while two sign-off runs shared the machine, so the check failed. It
+  passed in run 10 and was not run again on run 19.
 - The clock-tree stage did not repeat exactly at a fixed thread count:
   run 09's database differs from run 08's although both logs are the same.
 - During shift the SRAMs are written with scan data, because the wrappers
