@@ -114,7 +114,10 @@ the short above, and why the two differ was not read.
 Its figures are in ``runs/signoff.csv`` (``--record``). The two rows were
 removed (commits 549d5fd and 92ad462), and ``signoff run --record`` was
 started again on the same build in a clone of 92ad462, with its own output
-folder. That run had not ended when this record was written.
+folder. It was stopped after 13 minutes, before its end, with every check
+that had ended passed (size, structure, design, bench, coverage,
+equivalence, crossings, mutants, placement, gate-level runs, grid), and
+has to be run again.
 
 Own checks
 ----------

@@ -35,8 +35,9 @@ passed themselves (0 shorts, 0 rule violations, 0 opens in the command's
 router rule check), as did setup (+6.5 ps), hold (+2.8 ps), slew and
 capacitance, the clock-pin slew, port skew, DRC, IR drop and power, in
 both modes and at every corner. Its figures are in `runs/signoff.csv`.
-The two rows are removed (commit 92ad462), and a sign-off of the same
-layout with that list was still running when this commit was made. The
+The two rows are removed (commit 92ad462). A sign-off of the same layout
+with that list was started and stopped after 13 minutes, before its end, so
+no run has given the verdict on that list yet. The
 detailed router's own report after the hold ECO still holds one M2 short,
 between a clock leaf net and the output of an ECO buffer, which the
 command's check does not find. Of the project's own checks, the
