@@ -360,7 +360,15 @@ Clock tree
 ----------
 
 The eight root gates sit in one row at the core centre, 2 um apart, each
-with its enable flop in the row below. ``core_clk`` enters on the north edge
+with its enable flop in the row below. They are FIRM while the tree is
+built, because the tree builder otherwise moves every gate to the middle of
+its sinks. Up to run 19 it did so, which left the input gate 79 um west of
+the centre and clocked the wire out to each section even in an idle block.
+On run 19's placement, holding the gates at the centre raised the estimated
+insertion delay at the slow corner from 378 to 427 ps, left the skew inside
+every section as it was, and took 3,925 hold buffers at the tree stage
+against 3,060. ``scripts/check_clock_tree.tcl`` fails a root gate more than
+10 um from the centre. ``core_clk`` enters on the north edge
 and reaches them through the root tree, which also feeds the few ungated
 flops. Below each gate ``clock_tree_synthesis`` builds the section's own tree
 from LVT buffers (BUFx8, BUFx12 and BUFx16f), with leaf clusters of at most

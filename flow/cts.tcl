@@ -15,25 +15,50 @@ set dbu [$block getDefUnits]
 # root gates at the core centre
 # The section gates and their enable flops form one cluster at the centre,
 # so the trunk from the north pin is short and the same for every section.
-# Each enable flop sits in the row next to its gate.
+# Each enable flop sits in the row next to its gate. The gates are FIRM,
+# because the tree builder otherwise moves every gate to the middle of its
+# sinks (run 19 had the input gate 80 um west of the centre and the register
+# file's 36 um north), and balances the unequal root wires with delay buffers.
 set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set row_height [expr {round(0.270 * $dbu)}]
+set centre_row "NULL"
+foreach row [$block getRows] {
+  set origin_y [lindex [$row getOrigin] 1]
+  set row_box [$row getBBox]
+  if {[$row_box xMin] > $centre_x - 10 * $dbu || [$row_box xMax] < $centre_x + 10 * $dbu} {
+    continue
+  }
+  if {$centre_row eq "NULL" || abs($origin_y - $centre_y) < abs([lindex [$centre_row getOrigin] 1] - $centre_y)} {
+    set centre_row $row
+  }
+}
+lassign [$centre_row getOrigin] row_x row_y
+set site_width [[$centre_row getSite] getWidth]
+set row_height [[$centre_row getSite] getHeight]
+set flop_row "NULL"
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[lindex [$row getOrigin] 1] == $row_y - $row_height && [$row_box xMin] <= $centre_x && [$row_box xMax] >= $centre_x} {
+    set flop_row $row
+  }
+}
 set gates [lsort [lmap inst [$block getInsts] {
   expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
 }]]
-set gate_pitch [expr {round(2.0 * $dbu)}]
+set gate_pitch [expr {round(2.0 * $dbu / $site_width) * $site_width}]
 set column 0
 foreach gate $gates {
-  set x [expr {$centre_x + ($column - [llength $gates] / 2) * $gate_pitch}]
-  $gate setLocation $x $centre_y
-  $gate setPlacementStatus PLACED
+  set x [expr {$row_x + round(double($centre_x - $row_x) / $site_width) * $site_width + ($column - [llength $gates] / 2) * $gate_pitch}]
+  $gate setOrient [$centre_row getOrient]
+  $gate setLocation $x $row_y
+  $gate setPlacementStatus FIRM
   set enable_net [[$gate findITerm ENA] getNet]
   foreach iterm [$enable_net getITerms] {
     if {[$iterm isOutputSignal]} {
       set flop [$iterm getInst]
-      $flop setLocation $x [expr {$centre_y - $row_height}]
+      $flop setOrient [$flop_row getOrient]
+      $flop setLocation $x [expr {$row_y - $row_height}]
       $flop setPlacementStatus PLACED
     }
   }

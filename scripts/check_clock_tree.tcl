@@ -119,6 +119,25 @@ foreach clock $clocks {
   }
 }
 
+# root gates at the core centre
+# The eight gates sit in one row at the centre, 2 um apart, so each lies
+# within 10 um of it.
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set gate_limit [expr {10 * [$block getDefUnits]}]
+foreach gate [dict keys $gates] {
+  set inst [$block findInst $gate]
+  set box [$inst getBBox]
+  set distance_x [expr {abs(([$box xMin] + [$box xMax]) / 2 - $centre_x)}]
+  set distance_y [expr {abs(([$box yMin] + [$box yMax]) / 2 - $centre_y)}]
+  if {$distance_x > $gate_limit || $distance_y > $gate_limit} {
+    fail [format "root gate %s lies %.1f um in x and %.1f um in y from the core centre, limit 10 um" \
+      $gate [expr {double($distance_x) / [$block getDefUnits]}] [expr {double($distance_y) / [$block getDefUnits]}]]
+  }
+}
+puts "[dict size $gates] root gates checked against the core centre"
+
 # damaged copy
 # With CHECK_DAMAGE=1 one sink of each clock is moved behind a chain of
 # twelve BUFx2 in memory, and the run must then fail on skew and on the
