@@ -112,12 +112,21 @@ the short above, and why the two differ was not read.
      - clean, 0.84% / 1.34%, 48.3 mW
 
 Its figures are in ``runs/signoff.csv`` (``--record``). The two rows were
-removed (commits 549d5fd and 92ad462), and ``signoff run --record`` was
-started again on the same build in a clone of 92ad462, with its own output
-folder. It was stopped after 13 minutes, before its end, with every check
-that had ended passed (size, structure, design, bench, coverage,
-equivalence, crossings, mutants, placement, gate-level runs, grid), and
-has to be run again.
+removed (commits 549d5fd and 92ad462). A first sign-off with that list was
+stopped after 13 minutes. The second ran whole on the same build, from a
+clean clone of e320042 with its own output folder, and ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  lvs          7 of 7 items passed, 800 s
+    PASS  slack        42 of 42 items passed, 971 s
+    PASS  drc          3 of 3 items passed, 1530 s
+    PASS  routing      5 of 5 items passed, 2774 s
+    SIGNOFF PASS ttr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its 19 figures are the same as those of the first sign-off, so
+``runs/signoff.csv`` did not change. This verdict is on run 19's layout,
+whose stages up to the first ECO were taken over from earlier runs, and not
+on a rebuild from a clean checkout (run 20).
 
 Own checks
 ----------
@@ -168,7 +177,22 @@ clock-tree and rules checks fail on their damaged inputs, but its
 scan-shift simulation with two chains swapped stopped at the 900 s limit
 (``FAIL: vvp ended with status 124``, 1149 s) while two sign-off runs and
 the other checks ran beside it, so that check failed as well. The plain
-scan-shift run took 490 s under the same load. It was not run again.
+scan-shift run took 490 s under the same load.
+
+The fault check was run again on the same database, by the commands of its
+make target at e320042 with four threads, beside one placement run. Every
+check failed on its damaged input as it must, and the target's steps all
+passed::
+
+    FAIL trunk layers: 61 segments off M6-M7, first: net clknet_0_u_back.u_desc_fifo.gated_clk M5 ...
+    FAIL padding: 1 sides without padding and 0 unplaced of 18471 pin-dense cells, ...
+    FAIL reserved tracks: 1 shapes, first: net _00000_ wire on M6 at (64.280 73.536) (69.312 73.568)
+    FAIL core_clk skew at slow 301.9 ps, limit 60 ps
+    FAIL core_clk insertion at slow 627.2 ps, limit 300 ps
+    SCAN_SHIFT FAIL 2 of 16 chains          (283 s)
+    4 idle-power faults failed as it must
+    RESET_X FAIL: 404 control output values unknown or not idle
+    FAIL VDD has a M7 shape on a reserved track at (32.256 8.640) (32.288 10.640)
 
 What follows
 ------------

@@ -19,32 +19,30 @@ SRAM macros in red. The stream enters on the west, the tunnel table fills
 the east half, and the channels between the macro pairs carry the compare
 logic.
 
-**Status.** Not signed off. Run 19 (`runs/19-hold-eco-passes.rst`) built
-the frozen RTL (526f14e) with flow commit 8d96d3b through both ECO stages,
-fill, GDS and the hand-off views, and started the whole `signoff` command
-in both modes and at every corner. Its stages up to detailed routing are run
-09's and 10's (flow 3204135), its first ECO is run 13's (flow a759092),
-and synthesis to placement are run 08's, each taken over with its content
+**Status.** Not signed off. The `signoff` command passes on the layout of
+run 19 (`runs/19-hold-eco-passes.rst`), but two of the project's own
+checks fail on it, so `make signoff` fails. Run 19 built the frozen RTL
+(526f14e) with flow commit 8d96d3b through both ECO stages, fill, GDS and
+the hand-off views. Its stages up to detailed routing are run 09's and
+10's (flow 3204135), its first ECO is run 13's (flow a759092), and
+synthesis to placement are run 08's, each taken over with its content
 stamps, since those stages and their inputs are unchanged at 8d96d3b. The
-sign-off of `make signoff` (pending list of commit 64bf1d8) ended::
+whole command, run on that build from a clean clone of e320042, ended::
 
-    SIGNOFF FAIL ttr (not signed off): 25 passed; failed: routing, lvs
+    SIGNOFF PASS ttr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Both failures are pending rows that no longer fail. Routing and LVS
-passed themselves (0 shorts, 0 rule violations, 0 opens in the command's
-router rule check), as did setup (+6.5 ps), hold (+2.8 ps), slew and
-capacitance, the clock-pin slew, port skew, DRC, IR drop and power, in
-both modes and at every corner. Its figures are in `runs/signoff.csv`.
-The two rows are removed (commit 92ad462). A sign-off of the same layout
-with that list was started and stopped after 13 minutes, before its end, so
-no run has given the verdict on that list yet. The
-detailed router's own report after the hold ECO still holds one M2 short,
-between a clock leaf net and the output of an ECO buffer, which the
-command's check does not find. Of the project's own checks, the
-trunk-layer rule and the clock tree's skew and insertion targets fail. The
-check that each own check fails on a damaged input timed out in its
-scan-shift simulation on the loaded machine, and the other six pass.
-The figures come from run 19 unless the row names another source.
+It passed setup (+6.5 ps), hold (+2.8 ps), slew and capacitance, the
+clock-pin slew, port skew, routing (0 shorts, 0 rule violations, 0 opens),
+DRC, LVS, IR drop and power, in both modes and at every corner. Its
+figures are in `runs/signoff.csv`. The detailed router's own report after
+the hold ECO still holds one M2 short, between a clock leaf net and the
+output of an ECO buffer, which the command's check does not find. Of the
+project's own checks, the trunk-layer rule and the clock tree's skew and
+insertion targets fail, and every own check fails on its damaged input as
+it must. Run 19 is not a rebuild from a clean checkout, and its root clock
+gates do not sit at the core centre, because the tree builder moved them
+(see What is open). The figures come from run 19 unless the row names
+another source.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -106,6 +104,12 @@ their figures):
   the signal nets of up to 16 pins within 0.5 um of it, twice at most. The
   clock net is not a signal net, so its wire there stayed fixed through
   both passes (runs 14 and 19).
+- In run 19 the tree builder moved each root gate to the middle of its
+  section's sinks (the input gate 79 um west of the centre), against the
+  plan, so the wire out to each section is clocked in an idle block too.
+  From commit da57654 the gates are FIRM at the centre while the tree is
+  built, and the clock-tree check fails a gate more than 10 um from it.
+  Run 20, a rebuild from a clean checkout, is the first with the gates held.
 - The clock tree's own targets (the specification's, not the command's):
   core skew 104.0 ps at SS and 88.5 ps at FF against 60 ps, and insertion
   delay 398.0 ps against 300 ps. The register file's latest leaves hang on
@@ -123,11 +127,6 @@ their figures):
 - The hold ECO ends at +2.8 ps of hold on its own extraction, under the
   5 ps margin that its repair keeps, because nets are routed again after
   the repair.
-- The fault check of the own checks (`make own-faults`) saw the rules and
-  clock-tree checks fail on their damaged inputs in run 19, but its
-  scan-shift simulation with two chains swapped stopped at its 900 s limit
-  while two sign-off runs shared the machine, so the check failed. It
-  passed in run 10 and was not run again on run 19.
 - The clock-tree stage did not repeat exactly at a fixed thread count:
   run 09's database differs from run 08's although both logs are the same.
 - During shift the SRAMs are written with scan data, because the wrappers
