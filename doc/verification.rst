@@ -174,8 +174,10 @@ input, where it must fail.
        a padded flop
    * - ``scripts/check_clock_tree.tcl``
      - insertion delay and skew of each clock at each corner, per root gate
-       too, against the targets in ``doc/spec.rst``
-     - one sink behind twelve BUFx2; the placed database with no tree
+       too, against the targets in ``doc/spec.rst``; every root gate within
+       10 um of the core centre
+     - one sink behind twelve BUFx2; the placed database with no tree; the
+       tree of run 19, whose gates the tree builder had moved
    * - ``scripts/idle_power.sh``
      - idle standard-cell power at most 15% of full load, from the workload
        run's load and idle windows mapped onto the flops by name
