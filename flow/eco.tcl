@@ -3,6 +3,7 @@ source flow/setup.tcl
 source flow/rules.tcl
 source flow/repair.tcl
 source flow/trunks.tcl
+source flow/eco_reroute.tcl
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/ttr"}]
 set report_dir $build_dir/reports/eco
@@ -309,7 +310,7 @@ puts "[ttr_lift_trunk_guides $trunks] guides of [llength $trunks] touched trunk 
 # fell to 8 by the sixth iteration and then rose again, to over 200, as the
 # stubborn-tile iterations ripped up larger regions around the fixed wires
 # of the untouched nets.
-detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 6 -verbose 1
+ttr_eco_detailed_route $report_dir
 
 write_db $build_dir/6_eco.odb
 

@@ -202,6 +202,39 @@ proc ttr_guides_over_pins {net} {
   }
 }
 
+# Detailed routing of the touched nets
+# The router keeps the wires of every net without a global route and finds
+# pin access only for the nets it is to route. When it rips up an untouched
+# net beside a marker, it can meet a pin of that net with no access point
+# and stop (DRT-1231). In run 20 this stopped the first ECO at the SE pin of
+# u_front.packet_data[420], whose scan-enable net the ECO had not touched.
+# With that net given guides from its wires and its wires removed, the same
+# route went on. Each such net is treated so here and the route is run
+# again, five times at most.
+proc ttr_eco_detailed_route {report_dir} {
+  global ttr_route_output
+  set block [ord::get_db_block]
+  set route [list detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 6 -verbose 1]
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    set ttr_route_output ""
+    if {![catch {tee -variable ttr_route_output $route} message]} {
+      return
+    }
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $ttr_route_output -> pin_name]} {
+      error $message
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+      error "DRT-1231 at $pin_name, whose net has no wires to route again"
+    }
+    set net [$iterm getNet]
+    ttr_guides_from_wire $net
+    odb::dbWire_destroy [$net getWire]
+    puts "no access point at $pin_name, [$net getName] routed again"
+  }
+  error "the ECO route stopped on DRT-1231 five times"
+}
+
 # Cells as they are before an ECO, so that only what it adds or moves is
 # legalized and routed again.
 proc ttr_eco_snapshot {} {
@@ -359,5 +392,5 @@ proc ttr_eco_reroute {before report_dir extra_nets} {
   # fell to 8 by the sixth iteration and then rose again, to over 200, as the
   # stubborn-tile iterations ripped up larger regions around the fixed wires
   # of the untouched nets.
-  detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 6 -verbose 1
+  ttr_eco_detailed_route $report_dir
 }

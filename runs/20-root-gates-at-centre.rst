@@ -1,0 +1,137 @@
+Root gates held at the core centre, clean rebuild
+=================================================
+
+Run 20 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone into an
+empty build folder, at commit da57654, the frozen RTL (526f14e) with the
+root gates held at the core centre through the clock tree. It stopped in
+the first ECO, when the detailed router found no access point for a pin of
+a net that the ECO had not touched.
+
+Cause
+-----
+
+The plan puts the eight root clock gates at the core centre, so that an
+idle block clocks only the short trunk from the north pin to them.
+``flow/cts.tcl`` placed them there, but the tree builder then moved every
+gate to the middle of its section's sinks, because the gates were only
+PLACED. Run 19's tree had the gates far from the centre, and the root
+tree carried thirteen delay buffers to balance the unequal wires out to
+them::
+
+    FAIL root gate u_front.u_input.u_clock_gate.u_icg lies 79.4 um in x and 3.5 um in y from the core centre, limit 10 um
+    FAIL root gate u_back.u_desc_fifo.u_clock_gate.u_icg lies 76.0 um in x and 7.3 um in y from the core centre, limit 10 um
+    FAIL root gate u_front.u_shifter.u_clock_gate.u_icg lies 72.9 um in x and 4.3 um in y from the core centre, limit 10 um
+
+(``scripts/check_clock_tree.tcl`` on run 19's ``5_cts.odb``, with the gate
+check added in da57654.)
+
+What changed
+------------
+
+The gates are snapped to the sites of the row through the centre and set
+FIRM before the tree is built, so that the tree builder leaves them where
+they are. Their enable flops go in the row below. The clock-tree check
+fails a root gate more than 10 um from the centre.
+
+On run 19's placement, with estimated parasitics and clock wires as M5, the
+tree stage gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner, estimate
+     - gates moved (run 19)
+     - gates at the centre
+   * - core skew
+     - 57.5 ps
+     - 58.2 ps
+   * - largest insertion
+     - 377.8 ps
+     - 427.4 ps
+   * - register file skew
+     - 52.6 ps
+     - 52.7 ps
+   * - hold buffers of the tree stage
+     - 3,060
+     - 3,925
+   * - WNS / hold after the stage's repair
+     - 0.0 / +7.8 ps
+     - 0.0 / +6.0 ps
+
+The skew inside each section stays the same, since the tree below each
+gate is built over the same sinks. The wire from each gate out to its
+section now lies below the gate, which adds about 50 ps to every section's
+insertion delay.
+
+Rebuild
+-------
+
+Synthesis gave the same netlist as run 08 (the same checksum, 61,083
+cells) and placement the same WNS (-60.8 ps at placement), so both repeat
+exactly. The later stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - clock tree
+     - 4,038 hold buffers, WNS 0.0, hold +7.2 ps (estimate)
+   * - global route
+     - no overflow, WNS 0.0 and hold +5.0 ps after repair
+   * - detailed route
+     - 0 violations after 7 iterations, 0 antenna violations
+   * - routed extraction, before the ECO
+     - WNS -42.5 ps, TNS -0.522 ns, hold -10.9 ps
+   * - first ECO
+     - stopped, ``[ERROR DRT-1231] Pin u_front.packet_data\[420\]/SE does not have access point``
+
+``scripts/check_clock_tree.tcl`` and ``scripts/check_rules.tcl`` on the
+routed database, before any ECO, with the extraction of the routing stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 19, final
+     - run 20, routed
+   * - core skew at SS / FF (limit 60 ps)
+     - 104.0 / 88.5 ps
+     - 107.0 / 89.4 ps
+   * - core insertion at SS (limit 300 ps)
+     - 398.0 ps
+     - 450.2 ps
+   * - register file skew at SS
+     - 101.6 ps
+     - 100.0 ps
+   * - fabric skew at SS (limit 80 ps)
+     - 31.0 ps
+     - 78.1 ps (before the ECO's leaf buffer copies)
+   * - root gates within 10 um of the centre
+     - none
+     - all eight
+   * - trunk segments below M6 away from pins
+     - 60
+     - 43
+
+The ECO stop
+------------
+
+The first ECO added 15 slew buffers, 4 leaf buffer copies and 115 hold
+buffers and resized 45 cells, then routed 445 nets again. In the router's
+first iteration it found no access point for ``SE`` of
+``u_front.packet_data[420]``. Neither that flop nor any cell within 3 um of
+it had moved, and none of its nets had been touched: the scan-enable leaf
+net ``scan_en_leaf_2_17`` kept its wires from the routing stage. The
+router's own run on the saved pre-route database stops at the same pin,
+with or without a ``pin_access`` run before it, so the stop repeats.
+
+What follows
+------------
+
+- The ECO's router must be able to route any net near a marker again,
+  touched or not.
+- The register file's branches still set the core skew, and the gates at
+  the centre add about 50 ps of insertion, so both clock-tree targets stay
+  missed.
+- Run 19 stays the layout of the sign-off figures.
