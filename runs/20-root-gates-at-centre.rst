@@ -3,9 +3,12 @@ Root gates held at the core centre, clean rebuild
 
 Run 20 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone into an
 empty build folder, at commit da57654, the frozen RTL (526f14e) with the
-root gates held at the core centre through the clock tree. It stopped in
-the first ECO, when the detailed router found no access point for a pin of
-a net that the ECO had not touched.
+root gates held at the core centre through the clock tree. It routed
+without violations, stopped in the first ECO when the detailed router found
+no access point for a pin of a net that the ECO had not touched, and went
+on from there at commit e33aeaa, whose ECO routes such a net again. The
+first ECO then ended with 982 router markers around the core centre, and
+the run was stopped in the hold ECO, before any sign-off.
 
 Cause
 -----
@@ -83,8 +86,12 @@ exactly. The later stages:
      - 0 violations after 7 iterations, 0 antenna violations
    * - routed extraction, before the ECO
      - WNS -42.5 ps, TNS -0.522 ns, hold -10.9 ps
-   * - first ECO
-     - stopped, ``[ERROR DRT-1231] Pin u_front.packet_data\[420\]/SE does not have access point``
+   * - first ECO (da57654)
+     - stopped on DRT-1231 at a pin of an untouched net
+   * - first ECO (e33aeaa)
+     - 982 router markers after six iterations, WNS -4.9 ps, hold -11.0 ps
+   * - hold ECO
+     - stopped before its end
 
 ``scripts/check_clock_tree.tcl`` and ``scripts/check_rules.tcl`` on the
 routed database, before any ECO, with the extraction of the routing stage:
@@ -117,21 +124,78 @@ routed database, before any ECO, with the extraction of the routing stage:
 The ECO stop
 ------------
 
-The first ECO added 15 slew buffers, 4 leaf buffer copies and 115 hold
+The first ECO added 26 slew buffers, 4 leaf buffer copies and 115 hold
 buffers and resized 45 cells, then routed 445 nets again. In the router's
 first iteration it found no access point for ``SE`` of
-``u_front.packet_data[420]``. Neither that flop nor any cell within 3 um of
-it had moved, and none of its nets had been touched: the scan-enable leaf
-net ``scan_en_leaf_2_17`` kept its wires from the routing stage. The
-router's own run on the saved pre-route database stops at the same pin,
-with or without a ``pin_access`` run before it, so the stop repeats.
+``u_front.packet_data[420]``::
+
+    [ERROR DRT-1231] Pin u_front.packet_data\[420\]/SE does not have access point
+
+Neither that flop nor any cell within 3 um of it had moved, and none of its
+nets had been touched: the scan-enable leaf net ``scan_en_leaf_2_17`` kept
+its wires from the routing stage. The router run alone on the saved
+pre-route database stops at the same pin, with or without a ``pin_access``
+run before it. With that one net given guides from its wires and its wires
+removed, the same route went past the point of the stop. From e33aeaa the
+ECO stages do this for each pin that the router names and route again,
+five times at most (``ttr_eco_detailed_route`` in
+``flow/eco_reroute.tcl``).
+
+Run 20 went on from its routed database with that change. The first ECO's
+route stopped once more, at ``u_back.u_desc_fifo.storage[866]/SI`` in its
+third iteration, and the third start ran its six iterations to the end::
+
+    no access point at u_front.packet_data\[420\]/SE, scan_en_leaf_2_17 routed again
+    no access point at u_back.u_desc_fifo.storage\[866\]/SI, _01927_ routed again
+    [INFO DRT-0199]   Number of violations = 3820.
+    ...
+    [INFO DRT-0199]   Number of violations = 982.
+
+Run 13's first ECO, of the same size on run 10's tree (126 hold buffers,
+197 cells, 446 nets), had left 8 markers. Here 516 of the 982 are shorts,
+and 597 lie between x = 140 and 200 um and y = 80 and 140 um, which is the
+channel between the two tunnel-table ways and its west end at the core
+centre, where the eight gates, their enable flops, the first buffer of
+each section and the root's delay buffers now sit. The first ECO's
+extraction read WNS -4.9 ps and hold -11.0 ps. The hold ECO was started on
+that database and stopped before its end, with no sign-off.
+
+Idle power
+----------
+
+``scripts/idle_power.sh`` on the routed databases, with placement-estimated
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed database
+     - full load
+     - idle
+     - share
+   * - run 10 (the routed stage of run 19), gates moved
+     - 41.543 mW
+     - 1.457 mW
+     - 3.5%
+   * - run 20, gates at the centre
+     - 41.748 mW
+     - 1.518 mW
+     - 3.6%
+
+The idle power did not fall. The tree builder balances the gated sections
+against the free-running flops, and with the longer gated latency it put 23
+delay buffers on the free-running part of the tree, against 13 in run 19,
+and those toggle in an idle block.
 
 What follows
 ------------
 
-- The ECO's router must be able to route any net near a marker again,
-  touched or not.
-- The register file's branches still set the core skew, and the gates at
-  the centre add about 50 ps of insertion, so both clock-tree targets stay
-  missed.
+- The gates at the centre cost about 50 ps of insertion, did not lower the
+  idle power, and crowd the central channel, where the first ECO left 982
+  markers. The next tree should keep them near the centre but out of the
+  channel, and keep the root's delay buffers off it.
+- The ECO's router restarts from the beginning after each DRT-1231 stop,
+  which cost two of its three starts here.
+- The register file's branches still set the core skew, so both clock-tree
+  targets stay missed.
 - Run 19 stays the layout of the sign-off figures.

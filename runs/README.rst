@@ -191,11 +191,21 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - 49,065
    * - 19 hold ECO with routing passes at the markers
      - 526f14e, flow 8d96d3b
-     - GDS, both ECOs, hand-off views, whole sign-off
+     - GDS, both ECOs, hand-off views, whole sign-off (SIGNOFF PASS)
      - 66,220 final
      - met at sign-off (0.0 on the hold ECO's extraction)
      - 0
      - met (+2.8 on the hold ECO's extraction)
      - 0
      - 1 router short; kit DRC and LVS clean
+     - 49,065
+   * - 20 root gates held at the core centre, clean rebuild
+     - 526f14e, flow da57654 and e33aeaa
+     - first ECO; stopped in the hold ECO
+     - 61,083 synthesized
+     - -42.5 routed, -4.9 after the first ECO
+     - -0.522 routed
+     - -11.0 after the first ECO
+     - 0
+     - 0 after routing; 982 router markers after the first ECO
      - 49,065

@@ -109,12 +109,32 @@ their figures):
   plan, so the wire out to each section is clocked in an idle block too.
   From commit da57654 the gates are FIRM at the centre while the tree is
   built, and the clock-tree check fails a gate more than 10 um from it.
-  Run 20, a rebuild from a clean checkout, is the first with the gates held.
+  Run 20 (`runs/20-root-gates-at-centre.rst`), a rebuild from a clean
+  checkout with the gates held, routed without violations, and its routed
+  tree reads 107.0 ps of core skew and 450.2 ps of insertion at the slow
+  corner. The gates at the centre add about 50 ps of insertion to every
+  section, did not lower the idle power (3.6% against 3.5%), and crowd the
+  channel between the tunnel-table ways at the centre, where run 20's
+  first ECO left 982 router markers (run 13's, on the moved gates, left 8).
+  Run 20 was stopped in the hold ECO. No layout with the gates held has
+  been through the ECO stages and sign-off, so the figures above are from
+  run 19's flow (8d96d3b), and the flow at the head of this repository has
+  not yet built a layout that passes sign-off.
+- The ECO stages route the touched nets again with the detailed router,
+  which can stop (DRT-1231) at a pin of an untouched net that it rips up
+  beside a marker. Run 20's first ECO stopped so at two such pins. The
+  ECO now routes such a net again and restarts the route, five times at
+  most, and each restart costs the whole route of the stage.
 - The clock tree's own targets (the specification's, not the command's):
   core skew 104.0 ps at SS and 88.5 ps at FF against 60 ps, and insertion
-  delay 398.0 ps against 300 ps. The register file's latest leaves hang on
-  branch nets up to 128 um long. The fabric tree meets its 80 ps with
-  31.0 ps.
+  delay 398.0 ps against 300 ps (run 19). The register file's flops are
+  spread over the whole core, and its latest leaves, in the channels of the
+  tunnel table, hang on branch nets up to 128 um long. Its tree alone has
+  100 ps of skew once routed (runs 19 and 20), against 53 ps estimated at
+  the tree stage, because the routed M6 and M7 trunks are faster than the
+  estimate near the gates and the long branches into the channels slower.
+  Every routed tree so far missed both (runs 10, 19 and 20). The fabric
+  tree meets its 80 ps with 31.0 ps.
 - Clock trunk layers: 60 trunk segments below M6 more than 2 um from a pin
   (181 in run 08), 49 um of trunk wire below M6 away from the stubs at
   pins against 10,054 um on M6 and M7. The global router's guides of trunk
