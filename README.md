@@ -88,9 +88,9 @@ IR drop, parasitics, the constraints and exceptions, setup and hold in
 every mode and at every corner, slew and capacitance, the clock-pin slew,
 the port budgets and skew at port registers, the SLVT and gated shares,
 idle power, scan shift and the four-state reset check. CI passed 15 of 15
-steps through `.ci/run` in a clean clone of 104b195 in 26 minutes, beside
-a hold ECO run on the same machine. The commits after it change only the
-pending list, the documents and the layout picture.
+steps through `.ci/run` in a clean clone of 5dc767e in 29 minutes, beside
+a detailed routing run on the same machine. The commits after it change
+only the ECO stages, which CI does not run, the records and the documents.
 
 Open (the clock tree and trunk-layer misses stand in `signoff/pending` with
 their figures):
