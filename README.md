@@ -138,8 +138,9 @@ their figures):
 - Clock trunk layers: 60 trunk segments below M6 more than 2 um from a pin
   (181 in run 08), 49 um of trunk wire below M6 away from the stubs at
   pins against 10,054 um on M6 and M7. The global router's guides of trunk
-  nets are moved to M6 and M7 before detailed routing; what is left are
-  short jogs beside the via stacks down to the pins.
+  nets are moved to M6 and M7 before detailed routing. Of what is left, 40
+  segments are on M5, 29 of them 0.13 um or shorter, some far from any pin
+  of the net (37 um at most), and 20 are jogs on M3 and M4 (run 19).
 - The clock-tree stage splits wide leaf nets without looking at the
   macros, so a leaf can keep registers on both sides of an SRAM. The first
   ECO repairs the clock pins behind such leaves (four in run 13), but the
