@@ -40,9 +40,13 @@ output of an ECO buffer, which the command's check does not find. Of the
 project's own checks, the trunk-layer rule and the clock tree's skew and
 insertion targets fail, and every own check fails on its damaged input as
 it must. Run 19 is not a rebuild from a clean checkout, and its root clock
-gates do not sit at the core centre, because the tree builder moved them
-(see What is open). The figures come from run 19 unless the row names
-another source.
+gates do not sit at the core centre, because the tree builder moved them.
+From commit da57654 the flow holds them there, and its first rebuild from
+a clean checkout (run 20, `runs/20-root-gates-at-centre.rst`) routed
+without violations but left 982 router markers after its first ECO and was
+stopped, so no layout of the flow at the head of this repository has
+passed sign-off yet (see What is open). The figures come from run 19
+unless the row names another source.
 
 | target | limit | measured | from |
 |---|---|---|---|
