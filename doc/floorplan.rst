@@ -370,10 +370,8 @@ every section as it was, and took 3,925 hold buffers at the tree stage
 against 3,060. ``scripts/check_clock_tree.tcl`` fails a root gate more than
 10 um from the centre. The first layout built this way (run 20) did not
 lower the idle power, because the tree builder balanced the longer gated
-latency with 23 delay buffers on the free-running part of the tree, and its
-first ECO left 982 router markers in the channel between the tunnel-table
-ways at the centre, where the gates and those buffers sit. A row for the
-gates nearer the centre but outside that channel is still to be found. ``core_clk`` enters on the north edge
+latency with 23 delay buffers on the free-running part of the tree, which
+toggle in an idle block. ``core_clk`` enters on the north edge
 and reaches them through the root tree, which also feeds the few ungated
 flops. Below each gate ``clock_tree_synthesis`` builds the section's own tree
 from LVT buffers (BUFx8, BUFx12 and BUFx16f), with leaf clusters of at most

@@ -7,8 +7,9 @@ root gates held at the core centre through the clock tree. It routed
 without violations, stopped in the first ECO when the detailed router found
 no access point for a pin of a net that the ECO had not touched, and went
 on from there at commit e33aeaa, whose ECO routes such a net again. The
-first ECO then ended with 982 router markers around the core centre, and
-the run was stopped in the hold ECO, before any sign-off.
+first ECO then ended with 982 router markers, because the route was started
+again inside the same session, and the hold ECO brought them down to 4 in
+its first pass.
 
 Cause
 -----
@@ -152,13 +153,30 @@ third iteration, and the third start ran its six iterations to the end::
     [INFO DRT-0199]   Number of violations = 982.
 
 Run 13's first ECO, of the same size on run 10's tree (126 hold buffers,
-197 cells, 446 nets), had left 8 markers. Here 516 of the 982 are shorts,
-and 597 lie between x = 140 and 200 um and y = 80 and 140 um, which is the
-channel between the two tunnel-table ways and its west end at the core
-centre, where the eight gates, their enable flops, the first buffer of
-each section and the root's delay buffers now sit. The first ECO's
-extraction read WNS -4.9 ps and hold -11.0 ps. The hold ECO was started on
-that database and stopped before its end, with no sign-off.
+197 cells, 446 nets), had left 8 markers, and its markers fell from 2,768
+after the first iteration to 101 after the second. Here they stayed near
+1,000 from the second iteration on.
+
+The restart inside the same session is the cause. The router run alone,
+in a new session on the same saved database with both nets given guides
+from their wires beforehand, went from 2,851 markers to 115, 69, 19 and 14
+in five iterations, which is the course of run 13. So each restart must
+begin in a new session, with the nets named by the earlier stops routed
+again from the start. Of the 982 markers, 516 are shorts, and 597 lie
+between x = 140 and 200 um and y = 80 and 140 um, in the channel between
+the two tunnel-table ways and at its west end by the core centre. The
+first ECO's extraction read WNS -4.9 ps and hold -11.0 ps.
+
+The hold ECO routed the 582 signal nets at those markers again, with its
+own repairs (7 cells), and its first pass brought the markers down to 4::
+
+    582 signal nets at the first ECO's router markers
+    7 cells added, resized or moved; 596 nets routed again
+    [INFO DRT-0199]   Number of violations = 9126.
+    [INFO DRT-0199]   Number of violations = 313.
+    ...
+    [INFO DRT-0199]   Number of violations = 4.
+    pass 2: 2 signal nets at router markers, 53 with their neighbours
 
 Idle power
 ----------
@@ -190,12 +208,12 @@ and those toggle in an idle block.
 What follows
 ------------
 
-- The gates at the centre cost about 50 ps of insertion, did not lower the
-  idle power, and crowd the central channel, where the first ECO left 982
-  markers. The next tree should keep them near the centre but out of the
-  channel, and keep the root's delay buffers off it.
-- The ECO's router restarts from the beginning after each DRT-1231 stop,
-  which cost two of its three starts here.
+- The gates at the centre cost about 50 ps of insertion and did not lower
+  the idle power, because of the root's delay buffers. The next tree
+  should balance the free-running flops with fewer of them.
+- The ECO's router restarts after a DRT-1231 stop in the same session,
+  which leaves it stuck near 1,000 markers. The restart must begin in a
+  new session, with the named nets routed again from the start.
 - The register file's branches still set the core skew, so both clock-tree
   targets stay missed.
 - Run 19 stays the layout of the sign-off figures.

@@ -43,8 +43,8 @@ it must. Run 19 is not a rebuild from a clean checkout, and its root clock
 gates do not sit at the core centre, because the tree builder moved them.
 From commit da57654 the flow holds them there, and its first rebuild from
 a clean checkout (run 20, `runs/20-root-gates-at-centre.rst`) routed
-without violations but left 982 router markers after its first ECO and was
-stopped, so no layout of the flow at the head of this repository has
+without violations, but its ECO stages were slowed by router stops and it
+was not finished, so no layout of the flow at the head of this repository has
 passed sign-off yet (see What is open). The figures come from run 19
 unless the row names another source.
 
@@ -117,18 +117,20 @@ their figures):
   checkout with the gates held, routed without violations, and its routed
   tree reads 107.0 ps of core skew and 450.2 ps of insertion at the slow
   corner. The gates at the centre add about 50 ps of insertion to every
-  section, did not lower the idle power (3.6% against 3.5%), and crowd the
-  channel between the tunnel-table ways at the centre, where run 20's
-  first ECO left 982 router markers (run 13's, on the moved gates, left 8).
-  Run 20 was stopped in the hold ECO. No layout with the gates held has
-  been through the ECO stages and sign-off, so the figures above are from
-  run 19's flow (8d96d3b), and the flow at the head of this repository has
-  not yet built a layout that passes sign-off.
+  section and did not lower the idle power (3.6% against 3.5%), because
+  the tree builder balanced the longer gated latency with 23 delay buffers
+  on the free-running part of the tree, against 13. No layout with the
+  gates held has been through sign-off, so the figures above are from run
+  19's flow (8d96d3b), and the flow at the head of this repository has not
+  yet built a layout that passes sign-off.
 - The ECO stages route the touched nets again with the detailed router,
   which can stop (DRT-1231) at a pin of an untouched net that it rips up
   beside a marker. Run 20's first ECO stopped so at two such pins. The
   ECO now routes such a net again and restarts the route, five times at
-  most, and each restart costs the whole route of the stage.
+  most, but the restart in the same session left the router stuck at 982
+  markers, where a new session with the same nets reached 14. The hold
+  ECO's first pass brought run 20's markers down to 4. The restart must
+  move to a new session.
 - The clock tree's own targets (the specification's, not the command's):
   core skew 104.0 ps at SS and 88.5 ps at FF against 60 ps, and insertion
   delay 398.0 ps against 300 ps (run 19). The register file's flops are
