@@ -127,8 +127,8 @@ The ECO stop
 
 The first ECO added 26 slew buffers on long routed nets, 15 more in its
 slew repair, 4 leaf buffer copies and 115 hold buffers, resized 45 cells,
-and routed 445 nets again. In the router's first iteration it found no access point for ``SE`` of
-``u_front.packet_data[420]``::
+and routed 445 nets again. In the router's first iteration it found no
+access point for ``SE`` of ``u_front.packet_data[420]``::
 
     [ERROR DRT-1231] Pin u_front.packet_data\[420\]/SE does not have access point
 
