@@ -8,8 +8,10 @@ without violations, stopped in the first ECO when the detailed router found
 no access point for a pin of a net that the ECO had not touched, and went
 on from there at commit e33aeaa, whose ECO routes such a net again. The
 first ECO then ended with 982 router markers, because the route was started
-again inside the same session, and the hold ECO brought them down to 4 in
-its first pass.
+again inside the same session, and the hold ECO brought them down to 4.
+The run reached GDS and the hand-off views and was stopped before
+``signoff run``, at the end of the working session, so it has no sign-off
+verdict.
 
 Cause
 -----
@@ -92,7 +94,10 @@ exactly. The later stages:
    * - first ECO (e33aeaa)
      - 982 router markers after six iterations, WNS -4.9 ps, hold -11.0 ps
    * - hold ECO
-     - stopped before its end
+     - 6 hold buffers, 1 threshold swap; 4 router markers (end-of-line
+       spacing, no shorts) after three passes; WNS 0.0, hold +3.9 ps
+   * - fill, GDS, hand-off views
+     - done; ``signoff run`` not started
 
 ``scripts/check_clock_tree.tcl`` and ``scripts/check_rules.tcl`` on the
 routed database, before any ECO, with the extraction of the routing stage:
@@ -178,6 +183,38 @@ own repairs (7 cells), and its first pass brought the markers down to 4::
     [INFO DRT-0199]   Number of violations = 4.
     pass 2: 2 signal nets at router markers, 53 with their neighbours
 
+Passes 2 and 3 ended at 4 markers as well, three end-of-line keep-out and
+one end-of-line spacing marker, none of them a short. On its own
+extraction the hold ECO read WNS 0.0 and hold +3.9 ps.
+
+The own checks that read the layout were run on the final database, the
+clock tree on the hand-off SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 19, final
+     - run 20, final
+   * - core skew at SS / FF (limit 60 ps)
+     - 104.0 / 88.5 ps
+     - 108.7 / 87.8 ps
+   * - core insertion at SS (limit 300 ps)
+     - 398.0 ps
+     - 449.7 ps
+   * - fabric skew at SS (limit 80 ps)
+     - 31.0 ps
+     - 70.4 ps
+   * - root gates within 10 um of the centre
+     - none
+     - all eight
+   * - trunk segments below M6 away from pins
+     - 60
+     - 47
+   * - padding and reserved tracks
+     - held
+     - held
+
 Idle power
 ----------
 
@@ -216,4 +253,5 @@ What follows
   new session, with the named nets routed again from the start.
 - The register file's branches still set the core skew, so both clock-tree
   targets stay missed.
-- Run 19 stays the layout of the sign-off figures.
+- Run 19 stays the layout of the sign-off figures. Run 20's build holds
+  its GDS and hand-off views, and ``signoff run`` on them is the next step.

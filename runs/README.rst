@@ -201,11 +201,11 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - 49,065
    * - 20 root gates held at the core centre, clean rebuild
      - 526f14e, flow da57654 and e33aeaa
-     - first ECO; stopped in the hold ECO
+     - GDS and hand-off views; no sign-off
      - 61,083 synthesized
-     - -42.5 routed, -4.9 after the first ECO
-     - -0.522 routed
-     - -11.0 after the first ECO
+     - 0.0 on the hold ECO's extraction (-42.5 routed)
      - 0
-     - 0 after routing; 982 router markers after the first ECO
+     - met (+3.9 on the hold ECO's extraction)
+     - 0
+     - 4 router markers, no shorts (982 after the first ECO)
      - 49,065

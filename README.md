@@ -43,9 +43,10 @@ it must. Run 19 is not a rebuild from a clean checkout, and its root clock
 gates do not sit at the core centre, because the tree builder moved them.
 From commit da57654 the flow holds them there, and its first rebuild from
 a clean checkout (run 20, `runs/20-root-gates-at-centre.rst`) routed
-without violations, but its ECO stages were slowed by router stops and it
-was not finished, so no layout of the flow at the head of this repository has
-passed sign-off yet (see What is open). The figures come from run 19
+without violations and reached GDS and the hand-off views with 4 router
+markers (no shorts), WNS 0.0 and hold +3.9 ps on its own extraction, but
+`signoff run` was not started on it, so no layout of the flow at the head
+of this repository has passed sign-off yet (see What is open). The figures come from run 19
 unless the row names another source.
 
 | target | limit | measured | from |
@@ -114,9 +115,9 @@ their figures):
   From commit da57654 the gates are FIRM at the centre while the tree is
   built, and the clock-tree check fails a gate more than 10 um from it.
   Run 20 (`runs/20-root-gates-at-centre.rst`), a rebuild from a clean
-  checkout with the gates held, routed without violations, and its routed
-  tree reads 107.0 ps of core skew and 450.2 ps of insertion at the slow
-  corner. The gates at the centre add about 50 ps of insertion to every
+  checkout with the gates held, reached GDS, and its final tree reads
+  108.7 ps of core skew and 449.7 ps of insertion at the slow corner, with
+  47 trunk segments below M6. The gates at the centre add about 50 ps of insertion to every
   section and did not lower the idle power (3.6% against 3.5%), because
   the tree builder balanced the longer gated latency with 23 delay buffers
   on the free-running part of the tree, against 13. No layout with the
