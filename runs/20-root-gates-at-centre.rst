@@ -9,9 +9,9 @@ no access point for a pin of a net that the ECO had not touched, and went
 on from there at commit e33aeaa, whose ECO routes such a net again. The
 first ECO then ended with 982 router markers, because the route was started
 again inside the same session, and the hold ECO brought them down to 4.
-The run reached GDS and the hand-off views and was stopped before
-``signoff run``, at the end of the working session, so it has no sign-off
-verdict.
+The run reached GDS and the hand-off views, and its ``signoff run`` was
+stopped after 22 minutes, at the end of the working session, with three
+checks failed: setup by 5.7 ps, hold by 1.0 ps and slew at 11 pins.
 
 Cause
 -----
@@ -97,7 +97,9 @@ exactly. The later stages:
      - 6 hold buffers, 1 threshold swap; 4 router markers (end-of-line
        spacing, no shorts) after three passes; WNS 0.0, hold +3.9 ps
    * - fill, GDS, hand-off views
-     - done; ``signoff run`` not started
+     - done
+   * - ``signoff run``, stopped after 22 minutes
+     - 18 of 21 checks that ended passed; setup, hold and slew failed
 
 ``scripts/check_clock_tree.tcl`` and ``scripts/check_rules.tcl`` on the
 routed database, before any ECO, with the extraction of the routing stage:
@@ -215,6 +217,26 @@ clock tree on the hand-off SPEF:
      - held
      - held
 
+Sign-off, stopped
+-----------------
+
+``make signoff`` went on to ``signoff run``, which was stopped after
+22 minutes, before DRC, IR drop, clocks, routing and the own checks had
+ended. Lock, size, structure, design, bench, coverage, equivalence,
+crossings, mutants, gate-level runs, grid, LVS, placement, parasitics,
+macros, corners, power and the RTL comparison passed. Three failed::
+
+    FAIL  electrical   11 of 13 items passed, 1040 s
+        fail slew/func/FF: 11 pins over; worst _57229_/A2 0.3289 ns (at most 0.32), _57276_/A2 0.3286 ns (at most 0.32)
+    FAIL  slack        39 of 42 items passed, 1048 s
+        fail setup/func/SS: -0.005741 ns (at least 0), s_tuser[47] to u_front.packet_data[339]/D; 18 of 32820 endpoints miss, by 0.0502 ns in all
+        fail hold/func/FF: -0.001021 ns (at least 0), ahb_hwdata[28] to req_wdata[28]/D; 1 of 32816 endpoints miss, by 0.001021 ns in all
+
+The setup miss is on the same input path as run 19's worst (+6.5 ps
+there), the hold miss is at an AHB port register, and the slew misses are
+at the fast corner, which the ECOs do not repair. None of the three was
+read further.
+
 Idle power
 ----------
 
@@ -253,5 +275,6 @@ What follows
   new session, with the named nets routed again from the start.
 - The register file's branches still set the core skew, so both clock-tree
   targets stay missed.
-- Run 19 stays the layout of the sign-off figures. Run 20's build holds
-  its GDS and hand-off views, and ``signoff run`` on them is the next step.
+- Run 19 stays the layout of the sign-off figures. Run 20's misses at
+  sign-off (setup -5.7 ps, hold -1.0 ps, 11 slew pins at the fast corner)
+  are the next work on the head flow.

@@ -201,11 +201,11 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - 49,065
    * - 20 root gates held at the core centre, clean rebuild
      - 526f14e, flow da57654 and e33aeaa
-     - GDS and hand-off views; no sign-off
+     - GDS, hand-off views; sign-off stopped after 22 minutes
      - 61,083 synthesized
-     - 0.0 on the hold ECO's extraction (-42.5 routed)
+     - -5.7 at sign-off (0.0 on the hold ECO's extraction)
      - 0
-     - met (+3.9 on the hold ECO's extraction)
+     - -1.0 at sign-off (+3.9 on the hold ECO's extraction)
      - 0
-     - 4 router markers, no shorts (982 after the first ECO)
+     - 4 router markers, no shorts (982 after the first ECO); LVS clean
      - 49,065

@@ -44,9 +44,10 @@ gates do not sit at the core centre, because the tree builder moved them.
 From commit da57654 the flow holds them there, and its first rebuild from
 a clean checkout (run 20, `runs/20-root-gates-at-centre.rst`) routed
 without violations and reached GDS and the hand-off views with 4 router
-markers (no shorts), WNS 0.0 and hold +3.9 ps on its own extraction, but
-`signoff run` was not started on it, so no layout of the flow at the head
-of this repository has passed sign-off yet (see What is open). The figures come from run 19
+markers (no shorts), but its `signoff run`, stopped after 22 minutes,
+had already failed setup by 5.7 ps, hold by 1.0 ps and slew at 11 pins at
+the fast corner, so no layout of the flow at the head of this repository
+has passed sign-off yet (see What is open). The figures come from run 19
 unless the row names another source.
 
 | target | limit | measured | from |
