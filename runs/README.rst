@@ -204,7 +204,7 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - GDS, hand-off views; sign-off stopped after 22 minutes
      - 61,083 synthesized
      - -5.7 at sign-off (0.0 on the hold ECO's extraction)
-     - 0
+     - -0.050 at sign-off
      - -1.0 at sign-off (+3.9 on the hold ECO's extraction)
      - 0
      - 4 router markers, no shorts (982 after the first ECO); LVS clean
