@@ -25,6 +25,17 @@ stage_scripts = $(1) $(sort $(filter-out $(1),$(wildcard $(shell grep -ho 'flow/
 # A stage writes its log under $(LOGS), and the last lines are printed when it fails.
 stage = mkdir -p $(LOGS) $(REPORTS)/$(1) && { $(2) > $(LOGS)/$(3).log 2>&1 || { tail -n 40 $(LOGS)/$(3).log; exit 1; }; }
 
+# An ECO stage that exits with code 3 stopped at a pin without an access
+# point and runs again in a new session, which routes that pin's net again
+# (flow/eco_reroute.tcl), five times at most.
+eco_stage = mkdir -p $(LOGS) $(REPORTS)/$(1) && rm -f $(REPORTS)/$(1)/access_pins.txt $(LOGS)/$(3)_stop*.log && \
+  for attempt in 1 2 3 4 5; do \
+    status=0; $(OPENROAD) $(2) > $(LOGS)/$(3).log 2>&1 || status=$$?; \
+    if [ $$status -eq 0 ]; then break; fi; \
+    if [ $$status -ne 3 ] || [ $$attempt -eq 5 ]; then tail -n 40 $(LOGS)/$(3).log; exit 1; fi; \
+    mv $(LOGS)/$(3).log $(LOGS)/$(3)_stop$$attempt.log; \
+  done
+
 .PHONY: signoff handoff check-abstract-cases picture picture-routed synth floorplan pdn place cts global_route route eco eco_hold finish gds early bench mutants check check-sdc check-slvt check-gating check-layout check-faults ci ci-bench ci-mutants ci-early ci-floorplan-check ci-logs clean FORCE
 
 synth: $(BUILD)/1_synth.v
@@ -85,10 +96,10 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.sha1
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha1
 	$(call stage,eco,$(OPENROAD) flow/eco_extract.tcl,6_eco_extract)
-	$(call stage,eco,$(OPENROAD) flow/eco.tcl,6_eco)
+	$(call eco_stage,eco,flow/eco.tcl,6_eco)
 
 $(BUILD)/6_eco_hold.odb: $(STAMPS)/eco_hold.sha1
-	$(call stage,eco_hold,$(OPENROAD) flow/eco_hold.tcl,6_eco_hold)
+	$(call eco_stage,eco_hold,flow/eco_hold.tcl,6_eco_hold)
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/finish.sha1
 	$(call stage,finish,$(OPENROAD) flow/finish.tcl,6_finish)

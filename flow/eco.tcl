@@ -13,14 +13,10 @@ read_db $build_dir/6_eco_input.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_mode_sdc func
-# Repair also sees the shift paths, as in the earlier stages.
-unset_case_analysis [get_ports scan_en]
 ttr_clock_trunk_layers
 
 # parasitics of the routed wires, from flow/eco_extract.tcl
-foreach corner {slow fast} {
-  read_spef -corner $corner $report_dir/6_route.spef
-}
+ttr_read_routed_timing $report_dir/6_route.spef
 report_wns -digits 1 > $report_dir/wns_before.rpt
 report_tns -digits 1 >> $report_dir/wns_before.rpt
 report_worst_slack -min -digits 1 >> $report_dir/wns_before.rpt
@@ -35,52 +31,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# slew behind long routed wires
-# repair_design reads a routed net's slew at its driver and judges the nets
-# it changes with no wire at all, so in run 08 it left 45 load pins over the
-# limit at the far end of long wires (_82506_/B at 437 ps behind 26 fF of
-# wire). Each signal net with such a load gets a buffer halfway between its
-# driver and those loads, which then drives them.
-report_check_types -max_slew -violators -corner slow > $report_dir/slew_routed.rpt
-set channel [open $report_dir/slew_routed.rpt]
-set late_loads {}
-foreach line [split [read $channel] \n] {
-  if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} {
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
-    set net [$iterm getNet]
-    if {[$iterm isInputSignal] && [$net getSigType] eq "SIGNAL" && [$net getFirstOutput] ne "NULL"} {
-      dict set late_loads $net $iterm 1
-    }
-  }
-}
-close $channel
-set slew_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
-set added 0
-dict for {net iterms} $late_loads {
-  set iterms [dict keys $iterms]
-  lassign [[$net getFirstOutput] getAvgXY] ok driver_x driver_y
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] ok pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-  }
-  set x [expr {($driver_x + $x / [llength $iterms]) / 2}]
-  set y [expr {($driver_y + $y / [llength $iterms]) / 2}]
-  set buffer [odb::dbInst_create $block $slew_buffer eco_slew_$added]
-  set far_net [odb::dbNet_create $block eco_slew_net_$added]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $far_net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $far_net
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr added
-}
-puts "$added slew buffers on routed nets with loads over the limit"
+ttr_buffer_late_loads $report_dir
 
 # clock pins behind long leaf wires
 # The leaf split of the clock tree stage can leave one leaf net on both sides
@@ -318,9 +269,7 @@ write_db $build_dir/6_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $report_dir/6_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $report_dir/6_eco.spef
-}
+ttr_read_routed_timing $report_dir/6_eco.spef
 report_wns -digits 1 > $report_dir/wns.rpt
 report_tns -digits 1 >> $report_dir/wns.rpt
 report_worst_slack -min -digits 1 >> $report_dir/wns.rpt

@@ -13,7 +13,6 @@ read_db $build_dir/6_eco.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_mode_sdc func
-unset_case_analysis [get_ports scan_en]
 ttr_clock_trunk_layers
 
 # The first ECO repairs on the wires of the detailed route, which its own
@@ -21,9 +20,7 @@ ttr_clock_trunk_layers
 # took the wire's delay out of a path into an SRAM data pin, which the hold
 # repair still read at the old delay, and the extracted result missed hold
 # by 19.1 ps. This pass repairs hold again on the first ECO's extraction.
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/reports/eco/6_eco.spef
-}
+ttr_read_routed_timing $build_dir/reports/eco/6_eco.spef
 report_wns -digits 1 > $report_dir/wns_before.rpt
 report_tns -digits 1 >> $report_dir/wns_before.rpt
 report_worst_slack -min -digits 1 >> $report_dir/wns_before.rpt
@@ -31,6 +28,7 @@ puts [exec cat $report_dir/wns_before.rpt]
 
 set before [ttr_eco_snapshot]
 global_route -start_incremental
+ttr_buffer_late_loads $report_dir
 
 # The first ECO's new routes move setup too. In run 13 its extraction read
 # -5.9 ps at low_match_c21[0], whose path met setup in run 10 through the
@@ -71,9 +69,7 @@ write_db $build_dir/6_eco_hold.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $report_dir/6_eco_hold.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $report_dir/6_eco_hold.spef
-}
+ttr_read_routed_timing $report_dir/6_eco_hold.spef
 report_wns -digits 1 > $report_dir/wns.rpt
 report_tns -digits 1 >> $report_dir/wns.rpt
 report_worst_slack -min -digits 1 >> $report_dir/wns.rpt

@@ -209,30 +209,132 @@ proc ttr_guides_over_pins {net} {
 # and stop (DRT-1231). In run 20 this stopped the first ECO at the SE pin of
 # u_front.packet_data[420], whose scan-enable net the ECO had not touched.
 # With that net given guides from its wires and its wires removed, the same
-# route went on. Each such net is treated so here and the route is run
-# again, five times at most.
+# route went on, but only in a new session: started again in the session of
+# the stop, the router stayed near 1,000 markers, and in a new session it
+# went down to 14. So the stop is written to access_pins.txt and the stage
+# exits with code 3, and the Makefile runs the stage again. Each route of
+# the stage is counted, and the nets of the pins listed for it are routed
+# again from the start.
+set ::ttr_route_count 0
 proc ttr_eco_detailed_route {report_dir} {
   global ttr_route_output
+  incr ::ttr_route_count
   set block [ord::get_db_block]
-  set route [list detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 6 -verbose 1]
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    set ttr_route_output ""
-    if {![catch {tee -variable ttr_route_output $route} message]} {
-      return
+  set access_file $report_dir/access_pins.txt
+  if {[file exists $access_file]} {
+    set channel [open $access_file]
+    foreach line [split [read $channel] \n] {
+      if {[llength $line] != 2 || [lindex $line 0] != $::ttr_route_count} {
+        continue
+      }
+      set pin_name [lindex $line 1]
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "$access_file names $pin_name, which has no net"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        if {[llength [$net getGuides]] == 0} {
+          ttr_guides_from_wire $net
+        }
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {[llength [$net getGuides]] == 0} {
+        error "$pin_name: net [$net getName] has neither wires nor guides"
+      }
+      puts "[$net getName] of $pin_name routed again, after a stop in an earlier session"
     }
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $ttr_route_output -> pin_name]} {
-      error $message
-    }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-      error "DRT-1231 at $pin_name, whose net has no wires to route again"
-    }
-    set net [$iterm getNet]
-    ttr_guides_from_wire $net
-    odb::dbWire_destroy [$net getWire]
-    puts "no access point at $pin_name, [$net getName] routed again"
+    close $channel
   }
-  error "the ECO route stopped on DRT-1231 five times"
+  set ttr_route_output ""
+  if {![catch {tee -variable ttr_route_output [list detailed_route -output_drc $report_dir/route_drc.rpt \
+      -droute_end_iter 6 -verbose 1]} message]} {
+    return
+  }
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $ttr_route_output -> pin_name]} {
+    error $message
+  }
+  set channel [open $access_file a]
+  puts $channel [list $::ttr_route_count $pin_name]
+  close $channel
+  puts "no access point at $pin_name in route $::ttr_route_count; the stage is to run again"
+  exit 3
+}
+
+# parasitics of the routed wires
+# The SDC takes the port budgets from the register closest to the mean clock
+# arrival, chosen when it is read. Read before the SPEF, it chose by arrivals
+# without wires: in run 20 s_tuser[47] was launched from a register at
+# 364.2 ps where sign-off chose one at 382.0 ps, so the ECO read +12.1 ps on
+# the path to u_front.packet_data[339] that missed sign-off by 5.7 ps. The
+# SDC is read again once the wires are annotated, and a load that it sets is
+# only timed right after the SPEF is read once more.
+proc ttr_read_routed_timing {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  read_mode_sdc func
+  # Repair also sees the shift paths, as in the earlier stages.
+  unset_case_analysis [get_ports scan_en]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# slew behind long routed wires
+# repair_design reads a routed net's slew at its driver and judges the nets
+# it changes with no wire at all, so in run 08 it left 45 load pins over the
+# limit at the far end of long wires (_82506_/B at 437 ps behind 26 fF of
+# wire). Each signal net with such a load gets a buffer halfway between its
+# driver and those loads, which then drives them. Both corners are read: in
+# run 20 eleven loads of net5187 read up to 328.9 ps at the fast corner and
+# less at the slow one, and only the slow corner was read.
+proc ttr_buffer_late_loads {report_dir} {
+  set block [ord::get_db_block]
+  set late_loads {}
+  foreach corner {slow fast} {
+    report_check_types -max_slew -violators -corner $corner > $report_dir/slew_routed_$corner.rpt
+    set channel [open $report_dir/slew_routed_$corner.rpt]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} {
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && [$net getSigType] eq "SIGNAL" && [$net getFirstOutput] ne "NULL"} {
+          dict set late_loads $net $iterm 1
+        }
+      }
+    }
+    close $channel
+  }
+  set slew_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+  set added 0
+  dict for {net iterms} $late_loads {
+    set iterms [dict keys $iterms]
+    lassign [[$net getFirstOutput] getAvgXY] ok driver_x driver_y
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] ok pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set x [expr {($driver_x + $x / [llength $iterms]) / 2}]
+    set y [expr {($driver_y + $y / [llength $iterms]) / 2}]
+    set name [file tail $report_dir]_slew_$added
+    set buffer [odb::dbInst_create $block $slew_buffer $name]
+    set far_net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  puts "$added slew buffers on routed nets with loads over the limit"
+  return $added
 }
 
 # Cells as they are before an ECO, so that only what it adds or moves is
