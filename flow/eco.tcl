@@ -83,6 +83,77 @@ dict for {net iterms} $far_clock_pins {
 puts [format "%d leaf buffer copies for clock pins over %.0f ps, worst %.1f ps" \
   $copies $clock_slew_limit $worst_clock_slew]
 
+# port registers behind late leaves
+# Sign-off holds every register on a port path within 5% of the period of
+# the mean clock arrival over all registers. With the root gates at the
+# centre, run 21 missed this at the slow corner by 8.7 ps: the descriptor
+# registers at the east edge arrived at up to 409.6 ps against a mean of
+# 353.9 ps. Each port register more than 30 ps after the mean moves to a
+# copy of its leaf buffer that is fed from the net ahead of the leaf's own
+# driver, so it skips one buffer level of the tree. The hold ECO repairs the
+# paths that this moves.
+set port_inputs [get_ports {s_* desc_ready ahb_*}]
+set port_outputs [get_ports {desc_valid desc_data* s_tready ahb_hready* ahb_hrdata* ahb_hresp}]
+set port_cells {}
+foreach cell [concat [all_fanout -from $port_inputs -endpoints_only -only_cells] \
+    [all_fanin -to $port_outputs -startpoints_only -only_cells]] {
+  dict set port_cells [get_full_name $cell] 1
+}
+lassign [::clock_arrival::measure core_clk] clock_name register_times means
+set mean [dict get $means slow]
+set late_limit 30e-12
+set late_pins {}
+set latest 0.0
+dict for {pin corners} $register_times {
+  set instance [sta::get_full_name [$pin instance]]
+  if {![dict exists $port_cells $instance] || ![dict exists $corners slow]} {
+    continue
+  }
+  set late [expr {[dict get $corners slow] - $mean}]
+  set latest [expr {max($latest, $late)}]
+  if {$late > $late_limit} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf [[[$iterm getNet] getFirstOutput] getInst]
+    dict lappend late_pins $leaf $iterm
+  }
+}
+set skipped 0
+set moved 0
+set moved_pins 0
+dict for {leaf iterms} $late_pins {
+  if {![regexp {^(BUF|HB)} [[$leaf getMaster] getName]]} {
+    incr skipped [llength $iterms]
+    continue
+  }
+  set parent [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+  if {![regexp {^(BUF|HB)} [[$parent getMaster] getName]]} {
+    incr skipped [llength $iterms]
+    continue
+  }
+  set feed_net [[$parent findITerm A] getNet]
+  set copy [odb::dbInst_create $block [$leaf getMaster] eco_early_$moved]
+  set copy_net [odb::dbNet_create $block eco_early_net_$moved]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $feed_net
+  [$copy findITerm Y] connect $copy_net
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $copy setPlacementStatus PLACED
+  lappend clock_nets_split [[$leaf getFirstOutput] getNet] $feed_net
+  incr moved
+  incr moved_pins [llength $iterms]
+}
+puts [format "mean core clock arrival %.1f ps, latest port register %.1f ps after it; %d port registers of %d leaves moved one level up, %d left where the leaf or its driver is no buffer" \
+  [expr {$mean * 1e12}] [expr {$latest * 1e12}] $moved_pins $moved $skipped]
+
 # repair
 set_dont_use [delay_cells]
 # Sign-off derates the wires by 5%, which took 91 signal pins of run 07 just
