@@ -95,8 +95,8 @@ puts [format "%d leaf buffer copies for clock pins over %.0f ps, worst %.1f ps" 
 set port_inputs [get_ports {s_* desc_ready ahb_*}]
 set port_outputs [get_ports {desc_valid desc_data* s_tready ahb_hready* ahb_hrdata* ahb_hresp}]
 set port_cells {}
-foreach cell [concat [all_fanout -from $port_inputs -endpoints_only -only_cells] \
-    [all_fanin -to $port_outputs -startpoints_only -only_cells]] {
+foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -only_cells] \
+    [get_fanin -to $port_outputs -startpoints_only -only_cells]] {
   dict set port_cells [get_full_name $cell] 1
 }
 lassign [::clock_arrival::measure core_clk] clock_name register_times means
