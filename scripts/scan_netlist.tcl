@@ -212,5 +212,58 @@ foreach inst [$block getInsts] {
     incr removed
   }
 }
+# ideal clocks
+# The simulation has no delays, so every buffer of the clock tree is one step
+# of the event queue. A flop whose clock passed six or more buffers more than
+# its chain neighbour's, beyond the cells between the two, took the
+# neighbour's new value in the same edge: run 21's final netlist lost
+# exactly the 36 flops of such links from five chains, although shift hold
+# is met at every corner at sign-off. So the clock buffers are taken out of
+# the simulated copy, and each section's flops see their edge in one step
+# behind their clock gate. Shift timing is left to the sign-off timing.
+set collapsed 0
+set queue {}
+foreach port {core_clk fabric_clk} {
+  lappend queue [[$block findBTerm $port] getNet]
+}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set gates {}
+  set found 1
+  while {$found} {
+    set found 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(INV|CKINV)} $master]} {
+        fail "inverter [$inst getName] in the clock tree"
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        set output_net [[$inst getFirstOutput] getNet]
+        foreach sink [$output_net getITerms] {
+          if {[$sink getInst] ne $inst} {
+            $sink disconnect
+            $sink connect $net
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        incr collapsed
+        set found 1
+        break
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        dict set gates [[$inst findITerm GCLK] getNet] 1
+      }
+    }
+  }
+  lappend queue {*}[dict keys $gates]
+}
+if {$failures} {
+  exit 1
+}
+puts "$collapsed clock buffers taken out of the simulated copy"
+
 write_verilog $out_dir/ttr_scan.v
 puts "netlist written without $removed physical cells"

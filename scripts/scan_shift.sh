@@ -22,7 +22,7 @@ mkdir -p $work
 SCAN_DB=$database SCAN_REPORT=$report SCAN_DIR=$work SCAN_FAULT=$([[ $mode == fault ]] && echo 1 || echo 0) \
   nice -n 5 openroad -exit -no_init -threads 4 scripts/scan_netlist.tcl > $work/netlist.log 2>&1 \
   || { tail -n 20 $work/netlist.log; exit 1; }
-grep -E '^(FAIL|fault|16 chains)' $work/netlist.log || true
+grep -E '^(FAIL|fault|16 chains|[0-9]+ clock buffers)' $work/netlist.log || true
 
 # The cell models exist in the RVT flavour only, and every flavour has the
 # same function, so the simulated copy names RVT cells throughout.
