@@ -220,8 +220,11 @@ Weak points
   idle inputs, so ``s_tready`` rising after the sweep is not reached there.
 - The scan shift simulation runs in Icarus on the cell models without
   delays, so it checks chain order and inversion, not chain hold timing,
-  which is left to the timing analysis of the shift mode. It shifts in and
-  out only and has no capture cycle.
+  which is left to the timing analysis of the shift mode. Its copy of the
+  netlist has the clock buffers taken out, since without delays a flop
+  behind six or more buffers more than its chain neighbour took the
+  neighbour's new value in the same edge (36 flops of run 21). It shifts in
+  and out only and has no capture cycle.
 - During shift the SRAM chip and write enables follow the scan data,
   because the wrappers do not gate them with ``scan_en``, so a tester's
   shift writes random rows into all twelve macros (the Icarus models print
