@@ -107,3 +107,60 @@ reference register is now the one that sign-off uses. Its worst path runs
 through ``eco_slew_19``, a far-load buffer that the ECO's own repair timed
 without the wire behind it (141.8 ps). The hold ECO repaired it to +7.8 ps
 before the route.
+
+Sign-off
+--------
+
+``signoff run`` ran whole on the final layout (from a clone under the
+project's checkout, so the lock was compared) and passed every check but
+one::
+
+    FAIL  clocks       15 of 16 items passed, 2474 s
+        fail port_skew/func/SS/core_clk: 0.055744 ns (at most 0.047059), desc_data_reg[73]/CLK at 0.4096, mean 0.3539; 51 of 1156 port registers over
+    SIGNOFF FAIL ttr (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup (+7.7 ps), hold (+5.0 ps), slew and capacitance at every corner,
+routing, DRC, LVS and IR drop (1.34%) passed. Sign-off counts the port
+registers against the mean clock arrival over all registers, and with the
+root gates at the centre the descriptor registers at the east edge come
+55.7 ps after it at the slow corner, against 5% of the period (47.1 ps).
+Run 19, with the gates moved to their sections, had passed this check. The
+figures are in ``runs/signoff.csv``.
+
+Of the own checks, idle power (3.7%), the gated share (99.3%), the SLVT
+share (4.4% of 67,105 cells), the four-state reset check and the floorplan
+check passed. Three failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 21
+   * - core skew at SS / FF, insertion at SS (limits 60, 60, 300 ps)
+     - 109.5 / 89.5 ps, 450.2 ps
+   * - trunk segments below M6 away from pins
+     - 46
+   * - scan shift simulation
+     - chains 8 to 12 short by 11, 5, 3, 11 and 6 flops
+
+The scan shift simulation has no delays. Each buffer of the clock tree is
+one step of its event queue, and the free-running flops sit behind the
+tree stage's delay buffers. Counted on the final database, 36 chain links
+have a capture clock six or more buffers deeper than the launch clock,
+beyond the cells between the two flops, which is exactly the 36 flops
+missing from the five chains. Shift hold is met at every corner at
+sign-off (+5.0 ps at the fast corner). From be1435a the simulated copy of
+the netlist has the clock buffers taken out, and on the same layout all 16
+chains then shift at their traced lengths, while the copy with two SI pins
+swapped still fails.
+
+What follows
+------------
+
+- The first ECO moved port registers that arrive more than 30 ps after
+  the mean to a copy of their leaf buffer fed one level up the tree
+  (7c27c5b, run 23). That left 3 registers over, the worst at 61.5 ps, so
+  the step was taken out again (ef8d83d) and run 21 stays the reference
+  layout.
+- The restart in a new session worked as intended: one stop, one restart,
+  8 markers where run 20 had 982.

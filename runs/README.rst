@@ -209,3 +209,33 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - 0
      - 4 router markers, no shorts (982 after the first ECO); LVS clean
      - 49,065
+   * - 21 ECO port budgets from the routed mean, fast-corner slew
+     - 526f14e, flow 834dea4 (stages before the ECO from run 20)
+     - GDS, hand-off views, whole sign-off (SIGNOFF FAIL on port skew)
+     - 67,105 final
+     - +7.7 at sign-off
+     - 0
+     - +5.0 at sign-off
+     - 0
+     - 0 router markers; kit DRC and LVS clean
+     - 49,065
+   * - 22 clock trunks routed first (trial, outside make)
+     - 526f14e, run 20's global route
+     - trunk route, then part of the first iteration of the rest
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0 markers on the trunks alone; 33 trunk segments below M6
+     - 49,065
+   * - 23 late port registers moved one level up the clock tree
+     - 526f14e, flow c368fdf (stages before the ECO from run 20)
+     - GDS, hand-off views, whole sign-off (SIGNOFF FAIL on port skew)
+     - 67,259 final
+     - +9.8 at sign-off
+     - 0
+     - +5.0 at sign-off
+     - 0
+     - 0 router markers; kit DRC and LVS clean
+     - 49,065

@@ -13,64 +13,64 @@ block of about 61,000 cells and twelve SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed database of run 19 after both ECO stages and
+The picture is the routed database of run 21 after both ECO stages and
 before fill, drawn by `make picture-routed`: standard cells in blue, the
 SRAM macros in red. The stream enters on the west, the tunnel table fills
 the east half, and the channels between the macro pairs carry the compare
 logic.
 
-**Status.** Not signed off. The `signoff` command passes on the layout of
-run 19 (`runs/19-hold-eco-passes.rst`), but two of the project's own
-checks fail on it, so `make signoff` fails. Run 19 built the frozen RTL
-(526f14e) with flow commit 8d96d3b through both ECO stages, fill, GDS and
-the hand-off views. Its stages up to detailed routing are run 09's and
-10's (flow 3204135), its first ECO is run 13's (flow a759092), and
-synthesis to placement are run 08's, each taken over with its content
-stamps, since those stages and their inputs are unchanged at 8d96d3b. The
-whole command, run on that build from a clean clone of e320042, ended::
+**Status.** Not signed off. The flow at the head of this repository built
+run 21 (`runs/21-eco-port-budgets.rst`), and `signoff run` failed it on one
+item, the skew of the core clock's port registers at the slow corner. The
+project's own checks of the clock tree and of the trunk layers fail too,
+so `make signoff` fails. Run 21 is the frozen RTL (526f14e) with the ECO
+stages of commit 834dea4, which are those at the head (ef8d83d). Its stages
+from synthesis to detailed routing are those of run 20, a rebuild from a
+clean checkout at da57654 whose scripts and inputs are unchanged since, so
+make took them over by their content stamps and started at the first ECO.
+Run 21 has not been rebuilt from a clean checkout in one piece. The whole
+command, run on that build from a clone under the checkout so that the
+lock was compared, ended::
 
-    SIGNOFF PASS ttr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL ttr (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-It passed setup (+6.5 ps), hold (+2.8 ps), slew and capacitance, the
-clock-pin slew, port skew, routing (0 shorts, 0 rule violations, 0 opens),
-DRC, LVS, IR drop and power, in both modes and at every corner. Its
-figures are in `runs/signoff.csv`. The detailed router's own report after
-the hold ECO still holds one M2 short, between a clock leaf net and the
-output of an ECO buffer, which the command's check does not find. Of the
-project's own checks, the trunk-layer rule and the clock tree's skew and
-insertion targets fail, and every own check fails on its damaged input as
-it must. Run 19 is not a rebuild from a clean checkout, and its root clock
-gates do not sit at the core centre, because the tree builder moved them.
-From commit da57654 the flow holds them there, and its first rebuild from
-a clean checkout (run 20, `runs/20-root-gates-at-centre.rst`) routed
-without violations and reached GDS and the hand-off views with 4 router
-markers (no shorts), but its `signoff run`, stopped after 22 minutes,
-had already failed setup by 5.7 ps, hold by 1.0 ps and slew at 11 pins at
-the fast corner, so no layout of the flow at the head of this repository
-has passed sign-off yet (see What is open). The figures come from run 19
-unless the row names another source.
+with this one failed item::
+
+    fail port_skew/func/SS/core_clk: 0.055744 ns (at most 0.047059), desc_data_reg[73]/CLK at 0.4096, mean 0.3539; 51 of 1156 port registers over
+
+It passed setup (+7.7 ps), hold (+5.0 ps), slew and capacitance, the
+clock-pin slew, routing (0 router markers), DRC, LVS, IR drop and power,
+in both modes and at every corner, and its figures are in
+`runs/signoff.csv`. The root gates now sit at the core centre as planned,
+and the descriptor registers at the east edge come last behind them. Run
+19, with the gates moved to their sections by the tree builder, had passed
+the whole command, and run 23, which moved the late port registers up the
+tree, left three registers over by more (61.5 ps), so that step was taken
+out again (`runs/23-early-port-registers.rst`). The figures come from run
+21 unless the row names another source.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV, 28 ps uncertainty | 941.176 ps, WNS >= 0 | setup met | run 19 sign-off |
-| hold at SS and FF, both modes | met | met at every corner in both modes | run 19 sign-off |
-| fabric clock, 60 ps uncertainty | 2 ns | setup and hold met; port registers within 100 ps of their mean | run 19 sign-off |
-| scan shift at 100 MHz | met | setup and hold met; all 16 chains shift correctly in simulation of the final netlist | run 19 sign-off, `scripts/scan_shift.sh` |
+| core clock at SS, 0.63 V, 100 C, OCV, 28 ps uncertainty | 941.176 ps, WNS >= 0 | met, +7.7 ps | run 21 sign-off |
+| hold at SS and FF, both modes | met | met at every corner in both modes, +5.0 ps | run 21 sign-off |
+| fabric clock, 60 ps uncertainty | 2 ns | setup and hold met; port registers within 33.4 ps of their mean (limit 100 ps) | run 21 sign-off |
+| core clock port registers against the mean arrival | 47.1 ps | missed at SS: 55.7 ps, 51 of 1156 registers over; met at TT (37.4 ps) and FF (31.6 ps) | run 21 sign-off |
+| scan shift at 100 MHz | met | setup and hold met; all 16 chains shift correctly in simulation of the final netlist with ideal clocks | run 21 sign-off; `scripts/scan_shift.sh` at be1435a, run by hand on run 21's layout |
 | packet rate | 531 Mpps | 531.25 Mpps | bench `workload` at 526f14e |
 | last header beat to `desc_valid` | 26 cycles | 21 (20 for two-beat packets) | bench `workload` at 526f14e |
 | outline | 1.4:1 at 46% | 262.224 x 187.110 um core, 1.401, 46.02% | run 05 floorplan |
-| pin edges, macro orientation, chains | plan | all 25 floorplan and scan checks pass | run 19, `flow/check_floorplan.tcl` |
-| signal layers | M1 to M7 | M2 to M7 | run 10 sign-off |
-| static IR drop per rail | 2.5% | 0.84% on VDD, 1.34% on VSS with the specification's macro powers (estimate: typical-only SRAM views) | run 10 sign-off |
-| slew and capacitance | 320 ps | met at every corner | run 19 sign-off |
-| slew at every clock pin, typical corner | 60 ps | met (run 10: 137.4 ps at `command_data[26]/CLK`) | run 19 sign-off |
-| clock skew and insertion (the specification's own targets) | core 60 ps skew, 300 ps insertion; fabric 80 ps skew | core 104.0 ps at SS, 88.5 ps at FF, 398.0 ps; fabric 31.0 ps at SS | run 19, `scripts/check_clock_tree.tcl` |
-| SLVT share | 28% of cells | 4.4% of 66,220 cells | run 19, `scripts/slvt_share.py` |
-| idle power / full load | 15% | 3.5% (1.466 of 41.576 mW, standard cells, SS) | run 19, `scripts/idle_power.sh` |
-| core flops behind clock gates | 90% | 99.3% (15,283 of 15,386) | run 19, `scripts/gated_share.py` |
-| three manufacturability rules after the last ECO | held | padding and reserved tracks held; 60 clock trunk segments below M6 more than 2 um from a pin (49 um, against 10,054 um on M6 and M7) | run 19, `scripts/check_rules.tcl` |
-| DRC, LVS, routing | clean | kit DRC and LVS clean; router rule check clean (0 shorts, 0 violations, 0 opens); the detailed router's own report holds 1 M2 short | run 19 sign-off and hold ECO |
-| no control output unknown after reset | met | met in Icarus from an all-unknown start | run 19, `scripts/reset_x_check.sh` |
+| pin edges, macro orientation, chains | plan | all floorplan and scan checks pass | run 21, `flow/check_floorplan.tcl` |
+| signal layers | M1 to M7 | M2 to M7 | run 21 sign-off |
+| static IR drop per rail | 2.5% | 0.84% on VDD, 1.34% on VSS with the specification's macro powers (estimate: typical-only SRAM views) | run 21 sign-off |
+| slew and capacitance | 320 ps | met at every corner | run 21 sign-off |
+| slew at every clock pin, typical corner | 60 ps | met, 22.8 ps at most | run 21 sign-off |
+| clock skew and insertion (the specification's own targets) | core 60 ps skew, 300 ps insertion; fabric 80 ps skew | core 109.5 ps at SS, 89.5 ps at FF, 450.2 ps; fabric 72.9 ps at SS | run 21, `scripts/check_clock_tree.tcl` |
+| SLVT share | 28% of cells | 4.4% of 67,105 cells | run 21, `scripts/slvt_share.py` |
+| idle power / full load | 15% | 3.7% (1.528 of 41.777 mW, standard cells, SS) | run 21, `scripts/idle_power.sh` |
+| core flops behind clock gates | 90% | 99.3% (15,283 of 15,386) | run 21, `scripts/gated_share.py` |
+| three manufacturability rules after the last ECO | held | padding and reserved tracks held; 46 clock trunk segments below M6 more than 2 um from a pin (68 um, against 10,111 um on M6 and M7) | run 21, `scripts/check_rules.tcl` |
+| DRC, LVS, routing | clean | kit DRC and LVS clean; router rule check clean; 0 markers in the detailed router's own report after the hold ECO | run 21 sign-off and hold ECO |
+| no control output unknown after reset | met | met in Icarus from an all-unknown start | run 21, `scripts/reset_x_check.sh` |
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -92,72 +92,69 @@ equivalence, the RTL comparison, structure, crossings), the packet rate and
 latency, the outline, placement, macros, grid, routing, DRC, LVS, power and static
 IR drop, parasitics, the constraints and exceptions, setup and hold in
 every mode and at every corner, slew and capacitance, the clock-pin slew,
-the port budgets and skew at port registers, the SLVT and gated shares,
+the port budgets, the fabric clock's port registers, the SLVT and gated shares,
 idle power, scan shift and the four-state reset check. CI passed 15 of 15
-steps through `.ci/run` in a clean clone of 5dc767e in 29 minutes, beside
-a detailed routing run on the same machine. The commits after it change
-only the ECO stages, which CI does not run, the records and the documents.
+steps through `.ci/run` in a clean clone of 31d0b0f in 26.5 minutes,
+beside run 23's hold ECO on the same machine. The commits after it change
+only the records and the documents.
 
-Open (the clock tree and trunk-layer misses stand in `signoff/pending` with
+Open (the port skew, clock tree and trunk-layer misses stand in `signoff/pending` with
 their figures):
 
-- The detailed router's report after the hold ECO holds one M2 short,
-  between the clock leaf net `clknet_leaf_21_u_back.tunnel_gated_clk` and
-  `net11368` at the output pin of `load_slew11385`, a slew buffer that the
-  first ECO added. The command's router rule check and LVS of the same
-  layout find no short, and the cause of the difference was not read. The
-  hold ECO routes the nets of each marker left after its pass again, with
-  the signal nets of up to 16 pins within 0.5 um of it, twice at most. The
-  clock net is not a signal net, so its wire there stayed fixed through
-  both passes (runs 14 and 19).
-- In run 19 the tree builder moved each root gate to the middle of its
-  section's sinks (the input gate 79 um west of the centre), against the
-  plan, so the wire out to each section is clocked in an idle block too.
-  From commit da57654 the gates are FIRM at the centre while the tree is
-  built, and the clock-tree check fails a gate more than 10 um from it.
-  Run 20 (`runs/20-root-gates-at-centre.rst`), a rebuild from a clean
-  checkout with the gates held, reached GDS, and its final tree reads
-  108.7 ps of core skew and 449.7 ps of insertion at the slow corner, with
-  47 trunk segments below M6. The gates at the centre add about 50 ps of insertion to every
-  section and did not lower the idle power (3.6% against 3.5%), because
-  the tree builder balanced the longer gated latency with 23 delay buffers
-  on the free-running part of the tree, against 13. No layout with the
-  gates held has been through sign-off, so the figures above are from run
-  19's flow (8d96d3b), and the flow at the head of this repository has not
-  yet built a layout that passes sign-off.
+- Port registers of the core clock at the slow corner: the descriptor
+  registers arrive up to 55.7 ps after the mean clock arrival of all
+  registers, against 47.1 ps (run 21, in `signoff/pending`). Moving the
+  late ones one level up the tree in the first ECO (run 23) brought 48 of
+  the 51 within the limit but made the worst 61.5 ps, so it was taken out
+  again. The tree stage itself has to balance the sections against each
+  other, or the ECO has to move whole leaves and measure again.
+
+- The root gates sit at the core centre, as planned, from commit da57654
+  (run 20). In run 19 the tree builder had moved each gate to the middle of
+  its section's sinks, up to 79 um away. The gates at the centre add about
+  50 ps of insertion to every section and did not lower the idle power
+  (3.7% in run 21 against 3.5% in run 19), because the tree builder
+  balanced the longer gated latency with 23 delay buffers on the
+  free-running part of the tree, against 13. They also put the descriptor
+  registers 55.7 ps after the mean clock arrival (run 21), which the first
+  ECO now corrects by moving late port registers one level up the tree
+  (run 23).
 - The ECO stages route the touched nets again with the detailed router,
   which can stop (DRT-1231) at a pin of an untouched net that it rips up
-  beside a marker. Run 20's first ECO stopped so at two such pins. The
-  ECO now routes such a net again and restarts the route, five times at
-  most, but the restart in the same session left the router stuck at 982
-  markers, where a new session with the same nets reached 14. The hold
-  ECO's first pass brought run 20's markers down to 4. The restart must
-  move to a new session.
+  beside a marker. The stage then ends, and make runs it again in a new
+  session that routes that net again (runs 21 and 23, one stop each). A
+  restart in the same session had left run 20's router at 982 markers.
 - The clock tree's own targets (the specification's, not the command's):
-  core skew 104.0 ps at SS and 88.5 ps at FF against 60 ps, and insertion
-  delay 398.0 ps against 300 ps (run 19). The register file's flops are
-  spread over the whole core, and its latest leaves, in the channels of the
-  tunnel table, hang on branch nets up to 128 um long. Its tree alone has
-  100 ps of skew once routed (runs 19 and 20), against 53 ps estimated at
-  the tree stage, because the routed M6 and M7 trunks are faster than the
-  estimate near the gates and the long branches into the channels slower.
-  Every routed tree so far missed both (runs 10, 19 and 20). The fabric
-  tree meets its 80 ps with 31.0 ps.
-- Clock trunk layers: 60 trunk segments below M6 more than 2 um from a pin
-  (181 in run 08), 49 um of trunk wire below M6 away from the stubs at
-  pins against 10,054 um on M6 and M7. The global router's guides of trunk
-  nets are moved to M6 and M7 before detailed routing. Of what is left, 40
-  segments are on M5, 29 of them 0.13 um or shorter, some far from any pin
-  of the net (37 um at most), and 20 are jogs on M3 and M4 (run 19).
+  core skew 60 ps and insertion 300 ps. Run 21 reads 109.5 ps at SS and
+  89.5 ps at FF, and 450.2 ps. The
+  register file's flops are spread over the whole core, and its latest
+  leaves, in the channels of the tunnel table, hang on branch nets up to
+  128 um long. Its tree alone has about 100 ps of skew once routed (runs
+  19 and 20), against 53 ps estimated at the tree stage, because the routed
+  M6 and M7 trunks are faster than the estimate near the gates and the long
+  branches into the channels slower. Every routed tree missed both targets
+  (runs 10, 19, 20, 21 and 23), and run 19's tree, with the gates moved to
+  their sections, came closest (104.0 ps and 398.0 ps). The fabric tree
+  meets its 80 ps.
+- Clock trunk layers: 46 trunk segments below M6 more than 2 um from a
+  pin in run 21 (181 in run 08, 60 in run 19, 57 in run 23). The global router's guides of
+  trunk nets are moved to M6 and M7 before detailed routing, and still the
+  router changes M6 tracks by short M5 jogs, most of them along the row
+  through the core centre where the root gates and first buffers sit.
+  Routing the trunks first under temporary obstructions on M3 to M5 (run
+  22, a trial) left 33, because the obstructions must stay open around the
+  many trunk pins there, and was not adopted.
 - The clock-tree stage splits wide leaf nets without looking at the
   macros, so a leaf can keep registers on both sides of an SRAM. The first
   ECO repairs the clock pins behind such leaves (four in run 13), but the
   stage itself still builds them.
-- The hold ECO ends at +2.8 ps of hold on its own extraction, under the
-  5 ps margin that its repair keeps, because nets are routed again after
-  the repair.
 - The clock-tree stage did not repeat exactly at a fixed thread count:
   run 09's database differs from run 08's although both logs are the same.
+- The scan shift simulation has no delays, and its copy of the netlist has
+  the clock buffers taken out, so it shows the chains' order and
+  inversions but not their hold timing, which rests on the sign-off timing
+  of the shift mode. With the buffers left in, run 21's netlist lost 36
+  flops of five chains to the order of events in the simulator.
 - During shift the SRAMs are written with scan data, because the wrappers
   do not gate their enables with `scan_en` (`doc/verification.rst`).
 - The locked size limit (`cells = 100000`) is read by `signoff` as the
@@ -174,7 +171,7 @@ their figures):
 | `rtl/` | SystemVerilog, one module per file; `ttr.sv` is the top |
 | `tb/` | reference model and self-checking testbench |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, constraints in `flow/constraints/` |
-| `scripts/` | own checks and their helpers |
+| `scripts/` | own checks and the scripts they call |
 | `tests/cases/` | test inputs written here: Icarus benches, bad LEF abstracts |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, floorplan, grid and clock tree, review, verification |
