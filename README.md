@@ -30,11 +30,11 @@ clean checkout at da57654 whose scripts and inputs are unchanged since, so
 make took them over by their content stamps and started at the first ECO.
 Run 21 has not been rebuilt from a clean checkout in one piece. The whole
 command, run on that build from a clone under the checkout so that the
-lock was compared, ended::
+lock was compared, ended:
 
     SIGNOFF FAIL ttr (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-with this one failed item::
+with this one failed item:
 
     fail port_skew/func/SS/core_clk: 0.055744 ns (at most 0.047059), desc_data_reg[73]/CLK at 0.4096, mean 0.3539; 51 of 1156 port registers over
 
