@@ -75,10 +75,11 @@ run 21, now on three registers, and by more::
     fail port_skew/func/SS/core_clk: 0.061514 ns (at most 0.047059), u_back.u_desc_fifo.storage[1187]/CLK at 0.417, mean 0.3555; 3 of 1156 port registers over
     SIGNOFF FAIL ttr (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The 132 moved registers came within the limit, but the 58 new leaf
-copies load the nets one level up, and the registers left on those
-branches arrive later: ``storage[1187]`` at 417.0 ps, against 409.6 ps
-for run 21's worst. The mean rose by 1.6 ps. The own checks on the final
+The 132 moved registers came within the limit, but three others now
+arrive later than run 21's worst: ``storage[1187]`` at 417.0 ps, against
+409.6 ps. The mean rose by 1.6 ps. Why those three moved was not read.
+The 58 new leaf copies add load to the nets one level up, which would
+delay the leaves left on them. The own checks on the final
 database, run by hand before ``make signoff`` reached them, moved the
 wrong way too:
 
