@@ -83,6 +83,43 @@ dict for {net iterms} $far_clock_pins {
 puts [format "%d leaf buffer copies for clock pins over %.0f ps, worst %.1f ps" \
   $copies $clock_slew_limit $worst_clock_slew]
 
+# buffers beside slow root gates
+# The root gates are ICGx2 cells at the core centre, and the tree builder
+# places the first buffer of each section at the middle of its registers.
+# In run 21 the descriptor FIFO's gate drove 108 um of wire east to that
+# buffer, with 235 ps of slew at the slow corner, and the FIFO's registers
+# arrived 46 ps after the mean clock arrival. That took its descriptor
+# registers over the port skew limit. A gate with more than 150 ps on its
+# output gets a BUFx4 beside it, which then drives the wire. The other gates
+# of run 21 read 126 ps at most. A larger buffer would take the section
+# ahead of the mean by as much as it now lags, and cost the paths into the
+# FIFO more setup slack.
+set gate_slew_limit 150.0
+set gate_buffers 0
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach gate [get_cells -filter "ref_name=~ICG*"] {
+  set slew [get_property [get_pins [get_full_name $gate]/GCLK] slew_max]
+  if {$slew <= $gate_slew_limit} {
+    continue
+  }
+  set gate_inst [sta::sta_to_db_inst $gate]
+  set gate_clock [$gate_inst findITerm GCLK]
+  set trunk [$gate_clock getNet]
+  set gate_net [odb::dbNet_create $block eco_gate_net_$gate_buffers]
+  $gate_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] eco_gate_$gate_buffers]
+  $gate_clock disconnect
+  $gate_clock connect $gate_net
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $trunk
+  lassign [$gate_inst getLocation] x y
+  $buffer setLocation $x [expr {$y + $row_height}]
+  $buffer setPlacementStatus PLACED
+  puts [format "root gate %s at %.1f ps of slew gets buffer %s" [get_full_name $gate] $slew [$buffer getName]]
+  incr gate_buffers
+}
+puts "$gate_buffers root gate buffers"
+
 # repair
 set_dont_use [delay_cells]
 # Sign-off derates the wires by 5%, which took 91 signal pins of run 07 just
