@@ -461,6 +461,21 @@ placed at the pin, so the register keeps its depth in the tree. In run 13
 this moved four pins, and the worst register clock pin fell to 28 ps at
 the slow corner.
 
+The root gates are ICGx2 cells, and the tree builder puts each section's
+first buffer at the middle of the section's registers, so a gate at the
+centre drives the wire out to its section by itself. The descriptor FIFO's
+gate drove 108 um of wire to the east in run 21, with 235 ps of slew at the
+slow corner, and the FIFO's registers arrived 46 ps after the mean clock
+arrival. The tree builder could not make up for it, because that gate
+already sat on the shortest path from the root. The first ECO therefore
+puts a BUFx4 beside every root gate whose output slew is over 150 ps, and
+the buffer drives the wire. Only the FIFO's gate qualifies (the next is the
+input gate at 126 ps). Before the ECO was run, the buffer was sized on run
+21's routed timing with the wire's extracted resistance and capacitance put
+on the new driver by hand. A BUFx12f there moved the FIFO's mean arrival
+25 ps earlier than a BUFx4 did, which the port skew does not need, and cost
+the paths into the FIFO 26 ps more setup slack.
+
 The tree builds no dummy loads. In run 06 it hung large inverters
 (CKINVDCx20) on trunk nets for balance, which gave one trunk net 400 ps of
 slew. That net also ran 110 um on M4 and M5, and a dummy load may make the

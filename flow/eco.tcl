@@ -91,9 +91,9 @@ puts [format "%d leaf buffer copies for clock pins over %.0f ps, worst %.1f ps" 
 # arrived 46 ps after the mean clock arrival. That took its descriptor
 # registers over the port skew limit. A gate with more than 150 ps on its
 # output gets a BUFx4 beside it, which then drives the wire. The other gates
-# of run 21 read 126 ps at most. A larger buffer would take the section
-# ahead of the mean by as much as it now lags, and cost the paths into the
-# FIFO more setup slack.
+# of run 21 read 126 ps at most. A BUFx12f took the FIFO 25 ps further ahead
+# in an estimate on run 21, which the port skew does not need, and cost the
+# paths into the FIFO 26 ps more setup slack.
 set gate_slew_limit 150.0
 set gate_buffers 0
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

@@ -239,3 +239,13 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - 0
      - 0 router markers; kit DRC and LVS clean
      - 49,065
+   * - 24 buffer beside the descriptor FIFO's root gate
+     - 526f14e, flow b1e6b5c (stages before the ECO from run 20)
+     - GDS, hand-off views, whole sign-off (SIGNOFF PASS)
+     - 67,280 final
+     - +6.7 at sign-off
+     - 0
+     - +4.5 at sign-off
+     - 0
+     - 0 router markers; kit DRC and LVS clean
+     - 49,065

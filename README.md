@@ -13,64 +13,57 @@ block of about 61,000 cells and twelve SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed database of run 21 after both ECO stages and
-before fill, drawn by `make picture-routed`: standard cells in blue, the
+The picture is the routed database of run 24 after both ECO stages and
+before fill, drawn by the two commands of `make picture-routed`: standard cells in blue, the
 SRAM macros in red. The stream enters on the west, the tunnel table fills
 the east half, and the channels between the macro pairs carry the compare
 logic.
 
-**Status.** Not signed off. The flow at the head of this repository built
-run 21 (`runs/21-eco-port-budgets.rst`), and `signoff run` failed it on one
-item, the skew of the core clock's port registers at the slow corner. The
-project's own checks of the clock tree and of the trunk layers fail too,
-so `make signoff` fails. Run 21 is the frozen RTL (526f14e) with the ECO
-stages of commit 834dea4, which are those at the head (ef8d83d). Its stages
-from synthesis to detailed routing are those of run 20, a rebuild from a
-clean checkout at da57654 whose scripts and inputs are unchanged since, so
-make took them over by their content stamps and started at the first ECO.
-Run 21 has not been rebuilt from a clean checkout in one piece. The whole
-command, run on that build from a clone under the checkout so that the
-lock was compared, ended:
+**Status.** `signoff run` passes: run 24 (`runs/24-root-gate-buffer.rst`)
+ended with
 
-    SIGNOFF FAIL ttr (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ttr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-with this one failed item:
-
-    fail port_skew/func/SS/core_clk: 0.055744 ns (at most 0.047059), desc_data_reg[73]/CLK at 0.4096, mean 0.3539; 51 of 1156 port registers over
-
-It passed setup (+7.7 ps), hold (+5.0 ps), slew and capacitance, the
-clock-pin slew, routing (0 router markers), DRC, LVS, IR drop and power,
-in both modes and at every corner, and its figures are in
-`runs/signoff.csv`. The root gates now sit at the core centre as planned,
-and the descriptor registers at the east edge come last behind them. Run
-19, with the gates moved to their sections by the tree builder, had passed
-the whole command, and run 23, which moved the late port registers up the
-tree, left three registers over by more (61.5 ps), so that step was taken
-out again (`runs/23-early-port-registers.rst`). The figures come from run
-21 unless the row names another source.
+The block is still not signed off as a whole, because two of the project's
+own checks fail on the same layout: the clock tree's skew and insertion
+targets, and the trunk-layer rule (46 segments below M6 in run 21, 64 in
+run 24). `make signoff` therefore fails, and both misses stand in
+`signoff/pending`. Run 24 is the frozen RTL (526f14e) with the first ECO of
+commit b1e6b5c, whose only change is a buffer beside the descriptor FIFO's
+root gate. The head's `flow/eco.tcl` differs from b1e6b5c's in comments
+only. The stages from synthesis to detailed routing are those of run 20, a
+rebuild from a clean checkout at da57654 whose scripts and inputs are
+unchanged since, so make took them over by their content stamps and started
+at the first ECO. Run 24 has not been rebuilt from a clean checkout in one
+piece. The whole command ran from a clone under the checkout, so the lock
+was compared. It passed setup (+6.7 ps), hold (+4.5 ps), the port
+registers of both clocks, slew and capacitance, the clock-pin slew,
+routing (0 router markers), DRC, LVS, IR drop and power, in both modes and
+at every corner. Its figures are in `runs/signoff.csv`. The figures below
+come from run 24 unless the row names another source.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV, 28 ps uncertainty | 941.176 ps, WNS >= 0 | met, +7.7 ps | run 21 sign-off |
-| hold at SS and FF, both modes | met | met at every corner in both modes, +5.0 ps | run 21 sign-off |
-| fabric clock, 60 ps uncertainty | 2 ns | setup and hold met; port registers within 33.4 ps of their mean (limit 100 ps) | run 21 sign-off |
-| core clock port registers against the mean arrival | 47.1 ps | missed at SS: 55.7 ps, 51 of 1156 registers over; met at TT (37.4 ps) and FF (31.6 ps) | run 21 sign-off |
-| scan shift at 100 MHz | met | setup and hold met; all 16 chains shift correctly in simulation of the final netlist with ideal clocks | run 21 sign-off; `scripts/scan_shift.sh` at be1435a, run by hand on run 21's layout |
+| core clock at SS, 0.63 V, 100 C, OCV, 28 ps uncertainty | 941.176 ps, WNS >= 0 | met, +6.7 ps | run 24 sign-off |
+| hold at SS and FF, both modes | met | met at every corner in both modes, +4.5 ps | run 24 sign-off |
+| fabric clock, 60 ps uncertainty | 2 ns | setup and hold met; port registers within 33.3 ps of their mean (limit 100 ps) | run 24 sign-off |
+| core clock port registers against the mean arrival | 47.1 ps | met: 41.7 ps at SS, 35.7 ps at TT, 31.6 ps at FF | run 24 sign-off |
+| scan shift at 100 MHz | met | setup and hold met; all 16 chains shift correctly in simulation of the final netlist with ideal clocks | run 24 sign-off and `scripts/scan_shift.sh` |
 | packet rate | 531 Mpps | 531.25 Mpps | bench `workload` at 526f14e |
 | last header beat to `desc_valid` | 26 cycles | 21 (20 for two-beat packets) | bench `workload` at 526f14e |
 | outline | 1.4:1 at 46% | 262.224 x 187.110 um core, 1.401, 46.02% | run 05 floorplan |
-| pin edges, macro orientation, chains | plan | all floorplan and scan checks pass | run 21, `flow/check_floorplan.tcl` |
-| signal layers | M1 to M7 | M2 to M7 | run 21 sign-off |
-| static IR drop per rail | 2.5% | 0.84% on VDD, 1.34% on VSS with the specification's macro powers (estimate: typical-only SRAM views) | run 21 sign-off |
-| slew and capacitance | 320 ps | met at every corner | run 21 sign-off |
-| slew at every clock pin, typical corner | 60 ps | met, 22.8 ps at most | run 21 sign-off |
-| clock skew and insertion (the specification's own targets) | core 60 ps skew, 300 ps insertion; fabric 80 ps skew | core 109.5 ps at SS, 89.5 ps at FF, 450.2 ps; fabric 72.9 ps at SS | run 21, `scripts/check_clock_tree.tcl` |
-| SLVT share | 28% of cells | 4.4% of 67,105 cells | run 21, `scripts/slvt_share.py` |
-| idle power / full load | 15% | 3.7% (1.528 of 41.777 mW, standard cells, SS) | run 21, `scripts/idle_power.sh` |
-| core flops behind clock gates | 90% | 99.3% (15,283 of 15,386) | run 21, `scripts/gated_share.py` |
-| three manufacturability rules after the last ECO | held | padding and reserved tracks held; 46 clock trunk segments below M6 more than 2 um from a pin (68 um, against 10,111 um on M6 and M7) | run 21, `scripts/check_rules.tcl` |
-| DRC, LVS, routing | clean | kit DRC and LVS clean; router rule check clean; 0 markers in the detailed router's own report after the hold ECO | run 21 sign-off and hold ECO |
-| no control output unknown after reset | met | met in Icarus from an all-unknown start | run 21, `scripts/reset_x_check.sh` |
+| pin edges, macro orientation, chains | plan | all floorplan and scan checks pass | run 24, `flow/check_floorplan.tcl` |
+| signal layers | M1 to M7 | M2 to M7 | run 24 sign-off |
+| static IR drop per rail | 2.5% | 0.84% on VDD, 1.34% on VSS with the specification's macro powers (estimate: typical-only SRAM views) | run 24 sign-off |
+| slew and capacitance | 320 ps | met at every corner, 319.1 ps at worst (`u_back.key[20]/SI`, SS) | run 24 sign-off |
+| slew at every clock pin, typical corner | 60 ps | met, 22.8 ps at most | run 24 sign-off |
+| clock skew and insertion (the specification's own targets) | core 60 ps skew, 300 ps insertion; fabric 80 ps skew | core 102.1 ps at SS, 89.5 ps at FF, 443.5 ps, all of it in the register file's tree; fabric 63.8 ps at SS | run 24, `scripts/check_clock_tree.tcl` |
+| SLVT share | 28% of cells | 4.4% of 67,280 cells | run 24, `scripts/slvt_share.py` |
+| idle power / full load | 15% | 3.7% (1.533 of 41.788 mW, standard cells, SS) | run 24, `scripts/idle_power.sh` |
+| core flops behind clock gates | 90% | 99.3% (15,283 of 15,386) | run 24, `scripts/gated_share.py` |
+| three manufacturability rules after the last ECO | held | padding and reserved tracks held; 64 clock trunk segments below M6 more than 2 um from a pin (58.5 um, against 10,040 um on M6 and M7) | run 24, `scripts/check_rules.tcl` |
+| DRC, LVS, routing | clean | kit DRC and LVS clean; router rule check clean; 0 markers in the detailed router's own report after the hold ECO | run 24 sign-off and hold ECO |
+| no control output unknown after reset | met | met in Icarus from an all-unknown start | run 24, `scripts/reset_x_check.sh` |
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -89,61 +82,59 @@ change needs a reason from a report, a review or a failing test.
 Closed: the function (bench, coverage, 90% of mutants and 95% of control
 mutants killed, gate-level runs on the synthesized and final netlists,
 equivalence, the RTL comparison, structure, crossings), the packet rate and
-latency, the outline, placement, macros, grid, routing, DRC, LVS, power and static
-IR drop, parasitics, the constraints and exceptions, setup and hold in
-every mode and at every corner, slew and capacitance, the clock-pin slew,
-the port budgets, the fabric clock's port registers, the SLVT and gated shares,
-idle power, scan shift and the four-state reset check. CI passed 15 of 15
-steps through `.ci/run` in a clean clone of 31d0b0f in 26.5 minutes,
-beside run 23's hold ECO on the same machine. The commits after it change
-only the records and the documents.
+latency, the outline, placement, macros, grid, routing, DRC, LVS, power and
+static IR drop, parasitics, the constraints and exceptions, setup and hold
+in every mode and at every corner, slew and capacitance, the clock-pin
+slew, the port budgets, the port registers of both clocks, the SLVT and
+gated shares, idle power, scan shift and the four-state reset check. CI
+passed 15 of 15 steps through `.ci/run` in a clean clone of b1e6b5c in
+25.8 minutes, beside run 24's first ECO on the same machine. The commits
+after it change only the records, the documents, the pending list and a
+comment in `flow/eco.tcl`.
 
-Open (the port skew, clock tree and trunk-layer misses stand in `signoff/pending` with
+Open (the clock tree and trunk-layer misses stand in `signoff/pending` with
 their figures):
 
-- Port registers of the core clock at the slow corner: the descriptor
-  registers arrive up to 55.7 ps after the mean clock arrival of all
-  registers, against 47.1 ps (run 21, in `signoff/pending`). Moving the
-  late ones one level up the tree in the first ECO (run 23) brought 48 of
-  the 51 within the limit but made the worst 61.5 ps, so it was taken out
-  again. The tree stage itself has to balance the sections against each
-  other, or the ECO has to move whole leaves and measure again.
-
+- The clock tree's own targets (the specification's, not the command's):
+  core skew 60 ps and insertion 300 ps. Run 24 reads 102.1 ps at SS and
+  89.5 ps at FF, and 443.5 ps, and all of it lies in the register file's
+  tree. Every other section's registers lie within 39 ps of each other.
+  The register file's flops are spread over the whole core, and its latest
+  leaves, in the channels of the tunnel table, hang on branch nets up to
+  128 um long. Its tree alone has about 100 ps of skew once routed (runs
+  19, 20 and 24), against 53 ps estimated at the tree stage. Every routed tree
+  missed both targets (runs 10, 19, 20, 21, 23 and 24). The fabric tree
+  meets its 80 ps.
+- Clock trunk layers: 64 trunk segments below M6 more than 2 um from a
+  pin in run 24, 58.5 um in all (46 and 68 um in run 21, 181 in run 08).
+  The global router's guides of trunk nets are moved to M6 and M7 before
+  detailed routing, and still the router changes M6 tracks by short M5
+  jogs, most of them along the row through the core centre where the root
+  gates and first buffers sit. Routing the trunks first under temporary
+  obstructions on M3 to M5 (run 22, a trial) left 33, because the
+  obstructions must stay open around the many trunk pins there, and was
+  not adopted.
 - The root gates sit at the core centre, as planned, from commit da57654
-  (run 20). In run 19 the tree builder had moved each gate to the middle of
-  its section's sinks, up to 79 um away. The gates at the centre add about
-  50 ps of insertion to every section and did not lower the idle power
-  (3.7% in run 21 against 3.5% in run 19), because the tree builder
-  balanced the longer gated latency with 23 delay buffers on the
-  free-running part of the tree, against 13. They also put the descriptor
-  registers 55.7 ps after the mean clock arrival (run 21), which the first
-  ECO now corrects by moving late port registers one level up the tree
-  (run 23).
+  (run 20), and each gate drives the wire out to its section's first
+  buffer by itself. The first ECO puts a buffer beside a gate whose output
+  slew is over 150 ps, which only the descriptor FIFO's gate needs (run
+  24). A trial of the tree stage alone, with a BUFx16f beside every gate
+  before the tree is built, lowered the estimated mean arrival from 374.5
+  to 330.1 ps and brought the sections' means within 14 ps of each other,
+  against 22 ps (run 24's record). It was not taken further, so the tree
+  stage is unchanged.
+- The first ECO times the root gate's net without its wire once the
+  buffer drives it, because the routed SPEF names the gate as the net's
+  driver. Its repair then worked against a clock 100 ps too early and added
+  249 hold buffers where run 21 needed 83. The hold ECO repaired from the
+  first ECO's own extraction, so the final timing is right, but the extra
+  buffers stay in the layout.
 - The ECO stages route the touched nets again with the detailed router,
   which can stop (DRT-1231) at a pin of an untouched net that it rips up
   beside a marker. The stage then ends, and make runs it again in a new
-  session that routes that net again (runs 21 and 23, one stop each). A
+  session that routes that net again (runs 21, 23 and 24, one stop each,
+  always at `u_front.packet_data[420]/SE`). A
   restart in the same session had left run 20's router at 982 markers.
-- The clock tree's own targets (the specification's, not the command's):
-  core skew 60 ps and insertion 300 ps. Run 21 reads 109.5 ps at SS and
-  89.5 ps at FF, and 450.2 ps. The
-  register file's flops are spread over the whole core, and its latest
-  leaves, in the channels of the tunnel table, hang on branch nets up to
-  128 um long. Its tree alone has about 100 ps of skew once routed (runs
-  19 and 20), against 53 ps estimated at the tree stage, because the routed
-  M6 and M7 trunks are faster than the estimate near the gates and the long
-  branches into the channels slower. Every routed tree missed both targets
-  (runs 10, 19, 20, 21 and 23), and run 19's tree, with the gates moved to
-  their sections, came closest (104.0 ps and 398.0 ps). The fabric tree
-  meets its 80 ps.
-- Clock trunk layers: 46 trunk segments below M6 more than 2 um from a
-  pin in run 21 (181 in run 08, 60 in run 19, 57 in run 23). The global router's guides of
-  trunk nets are moved to M6 and M7 before detailed routing, and still the
-  router changes M6 tracks by short M5 jogs, most of them along the row
-  through the core centre where the root gates and first buffers sit.
-  Routing the trunks first under temporary obstructions on M3 to M5 (run
-  22, a trial) left 33, because the obstructions must stay open around the
-  many trunk pins there, and was not adopted.
 - The clock-tree stage splits wide leaf nets without looking at the
   macros, so a leaf can keep registers on both sides of an SRAM. The first
   ECO repairs the clock pins behind such leaves (four in run 13), but the
