@@ -255,8 +255,12 @@ By section, the register file's tree holds the whole core skew and the
 largest insertion (341.4 to 443.5 ps at SS). The other seven sections now
 span 23.5 to 38.9 ps each, and the FIFO's lies at 353.2 to 391.7 ps. The
 trunk wire below M6 away from pins is 30.7 um on M3, 14.7 um on M4 and
-13.1 um on M5. Which of the 64 segments lie on the nets that the ECO
-routed again was not read.
+13.1 um on M5. Listed net by net with a copy of the rule check that
+prints every segment, 13 of the 64 (7.2 um) lie on the FIFO gate's net,
+which the first ECO routed again once the buffer drove it, and which had
+none after the routing stage. They are M5 jogs and M4 runs of up to 2.9 um
+along its M6 wire at y = 93 um. Three more lie on two leaf nets and two on
+a fabric net. The other 46 are the same as in run 21.
 
 Tree-stage trial
 ----------------
@@ -299,6 +303,10 @@ What follows
   capacitance put on the new driver as in the sizing above. In this run
   the hold ECO made up for it, at the cost of about 170 hold buffers more
   than run 21.
+- The ECO's routing of a trunk net leaves more of it below M6 than the
+  routing stage does, with the same guides on M6 and M7. A buffer beside
+  the gate belongs in the tree stage, where the trunk is routed with
+  everything else.
 - The clock-tree stage itself leaves every root gate to drive its section's
   wire alone. A buffer beside each gate at the tree stage would let the
   tree builder balance the sections with it and lower the insertion delay,

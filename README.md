@@ -107,6 +107,8 @@ their figures):
   meets its 80 ps.
 - Clock trunk layers: 64 trunk segments below M6 more than 2 um from a
   pin in run 24, 58.5 um in all (46 and 68 um in run 21, 181 in run 08).
+  Thirteen of them (7.2 um) lie on the descriptor FIFO gate's net, which
+  the first ECO routed again once its new buffer drove it.
   The global router's guides of trunk nets are moved to M6 and M7 before
   detailed routing, and still the router changes M6 tracks by short M5
   jogs, most of them along the row through the core centre where the root
