@@ -87,10 +87,9 @@ static IR drop, parasitics, the constraints and exceptions, setup and hold
 in every mode and at every corner, slew and capacitance, the clock-pin
 slew, the port budgets, the port registers of both clocks, the SLVT and
 gated shares, idle power, scan shift and the four-state reset check. CI
-passed 15 of 15 steps through `.ci/run` in a clean clone of b1e6b5c in
-25.8 minutes, beside run 24's first ECO on the same machine. The commits
-after it change only the records, the documents, the pending list and a
-comment in `flow/eco.tcl`.
+passed 15 of 15 steps through `.ci/run` in a clean clone of 80e1a90 in
+22.3 minutes. The commits after it change only the
+run record, the README and the pending list.
 
 Open (the clock tree and trunk-layer misses stand in `signoff/pending` with
 their figures):
