@@ -93,7 +93,7 @@ the unchanged net 11.5 ps faster than the SPEF at the first buffer:
    * - driver of the FIFO's gate net
      - FIFO mean (ps)
      - mean of all (ps)
-     - worst port register (ps)
+     - latest port register after the mean (ps)
      - setup WNS (ps)
    * - gate alone (model)
      - 390.2
