@@ -66,6 +66,38 @@ foreach gate $gates {
 }
 puts "[llength $gates] root gates placed at the core centre"
 
+# a buffer beside each root gate
+# The gates are ICGx2 cells, and the tree builder places each section's first
+# buffer at the middle of its registers, up to 108 um away (run 21). The weak
+# gates then drove those wires slowly, and the tree builder delayed the other
+# gates' clock inputs by 106 to 228 ps to match the slowest. With a BUFx16f
+# in the row above each gate, driving the section's net, the placed estimate
+# on run 20's placement put the section means at 327.0 to 340.6 ps, against
+# 364.8 to 386.7 ps without them.
+set gate_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[lindex [$row getOrigin] 1] == $row_y + $row_height && [$row_box xMin] <= $centre_x && [$row_box xMax] >= $centre_x} {
+    set buffer_row $row
+  }
+}
+foreach gate $gates {
+  set gate_clock [$gate findITerm GCLK]
+  set section_net [$gate_clock getNet]
+  set gate_net [odb::dbNet_create $block [$section_net getName]_gate]
+  $gate_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $gate_buffer_master [$gate getName]_buffer]
+  $gate_clock disconnect
+  $gate_clock connect $gate_net
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $section_net
+  lassign [$gate getLocation] x y
+  $buffer setOrient [$buffer_row getOrient]
+  $buffer setLocation $x [expr {$y + $row_height}]
+  $buffer setPlacementStatus FIRM
+}
+puts "[llength $gates] root gate buffers placed"
+
 # SRAM clock pins
 # The tree builder would give the macros a tree of their own, clocked well
 # ahead of the registers around them. Their clock pins are taken off before
@@ -218,6 +250,59 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
 }
 puts "$split clock buffers added to split leaf nets over [expr {$split_limit / $dbu}] um and branch nets over [expr {$branch_limit / $dbu}] um"
+
+# long branch nets shared with the net above
+# The split halves sit at the middle of their leaves, so the net above them
+# can reach far out from a buffer that the tree builder left near the root.
+# In run 24 one branch net of the register file ran 86 um east from the core
+# centre and reached its far buffers with 182 ps of slew and 60 ps of wire
+# delay, and its registers came 80 ps after the rest of the section. A buffer
+# that drives only buffers, more than 60 um from the farthest of them, moves
+# to halfway between its own driver and the middle of its loads. The wire is
+# then shared by two drivers, and no branch gets an extra level.
+set moved 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength [lsearch -all -not [lmap iterm $loads {[[$iterm getInst] getMaster] getName}] BUF*]] > 0} {
+    continue
+  }
+  lassign [$driver getAvgXY] ok driver_x driver_y
+  set reach 0
+  set load_x 0
+  set load_y 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    incr load_x $x
+    incr load_y $y
+  }
+  if {$reach <= $branch_limit} {
+    continue
+  }
+  set input [[[$buffer findITerm A] getNet] getFirstOutput]
+  if {$input eq "NULL"} {
+    continue
+  }
+  lassign [$input getAvgXY] ok input_x input_y
+  set x [expr {($input_x + $load_x / [llength $loads]) / 2}]
+  set y [expr {($input_y + $load_y / [llength $loads]) / 2}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s moved to %.1f %.1f, %.1f um from its farthest load before" [$buffer getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($reach) / $dbu}]]
+  incr moved
+}
+puts "$moved branch buffers moved toward their loads"
 
 # SRAM clock pins onto the leaves
 # Each macro gets a leaf buffer of its own, a copy of the nearest leaf buffer

@@ -84,16 +84,10 @@ puts [format "%d leaf buffer copies for clock pins over %.0f ps, worst %.1f ps" 
   $copies $clock_slew_limit $worst_clock_slew]
 
 # buffers beside slow root gates
-# The root gates are ICGx2 cells at the core centre, and the tree builder
-# places the first buffer of each section at the middle of its registers.
-# In run 21 the descriptor FIFO's gate drove 108 um of wire east to that
-# buffer, with 235 ps of slew at the slow corner, and the FIFO's registers
-# arrived 46 ps after the mean clock arrival. That took its descriptor
-# registers over the port skew limit. A gate with more than 150 ps on its
-# output gets a BUFx4 beside it, which then drives the wire. The other gates
-# of run 21 read 126 ps at most. A BUFx12f took the FIFO 25 ps further ahead
-# in an estimate on run 21, which the port skew does not need, and cost the
-# paths into the FIFO 26 ps more setup slack.
+# The clock tree stage puts a BUFx16f beside every root gate. This step
+# stays for a gate whose output still reads over 150 ps at the slow corner,
+# as the descriptor FIFO's gate did in run 21 (235 ps, 108 um of wire to its
+# first buffer), and gives it a BUFx4 in the row above.
 set gate_slew_limit 150.0
 set gate_buffers 0
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
