@@ -462,19 +462,35 @@ this moved four pins, and the worst register clock pin fell to 28 ps at
 the slow corner.
 
 The root gates are ICGx2 cells, and the tree builder puts each section's
-first buffer at the middle of the section's registers, so a gate at the
-centre drives the wire out to its section by itself. The descriptor FIFO's
-gate drove 108 um of wire to the east in run 21, with 235 ps of slew at the
-slow corner, and the FIFO's registers arrived 46 ps after the mean clock
-arrival. The tree builder could not make up for it, because that gate
-already sat on the shortest path from the root. The first ECO therefore
-puts a BUFx4 beside every root gate whose output slew is over 150 ps, and
-the buffer drives the wire. Only the FIFO's gate qualifies (the next is the
-input gate at 126 ps). Before the ECO was run, the buffer was sized on run
-21's routed timing with the wire's extracted resistance and capacitance put
-on the new driver by hand. A BUFx12f there moved the FIFO's mean arrival
-25 ps earlier than a BUFx4 did, which the port skew does not need, and cost
-the paths into the FIFO 26 ps more setup slack.
+first buffer at the middle of the section's registers, up to 108 um from the
+centre. A gate that drives that wire by itself is slow. In run 21 the
+descriptor FIFO's gate had 235 ps of slew at the slow corner, and the tree
+builder delayed the other gates' clock inputs by 106 to 228 ps to match the
+slowest section. The tree stage therefore places a BUFx16f in the row above
+every gate, before the tree is built, and the buffer drives the section's
+net. On run 20's placement this took the estimated section means at the
+slow corner from 364.8 to 382.8 ps down to 326.0 to 344.1 ps. The first ECO
+keeps a check for a gate whose output is still over 150 ps, and adds a BUFx4
+beside it (run 24 needed one, at the FIFO's gate, before the tree stage had
+the buffers).
+
+A split half sits at the middle of its own leaves, so the net above it can
+reach far out from a buffer that the tree builder left near the root. In
+run 24 one branch net of the register file ran 86 um east from the core
+centre. Routed, it reached its far buffers with 182 ps of slew and 60 ps of
+wire delay, and the registers behind them arrived up to 80 ps after the rest
+of the section. After the splits, every clock buffer that drives only
+buffers and lies more than 60 um from the farthest of them moves halfway
+towards the middle of its loads. The wire is then shared between that buffer
+and its driver, and no branch gets an extra level. On run 20's placement
+this moved nine buffers (three in the register file's tree), and the
+estimated latest register of the register file fell from 358.0 to
+348.0 ps. Routed with both changes (run 25), the core skew at the slow
+corner fell from 102.1 to 81.8 ps and the latest register from 443.5 to
+397.7 ps. The register file's tree still holds the latest registers,
+behind a branch net of seven leaf buffers that the branch split leaves
+whole, and the tunnel table's next, behind a branch net that also drives
+four of the macro clock buffers described below.
 
 The tree builds no dummy loads. In run 06 it hung large inverters
 (CKINVDCx20) on trunk nets for balance, which gave one trunk net 400 ps of

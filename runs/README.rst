@@ -249,3 +249,13 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - 0
      - 0 router markers; kit DRC and LVS clean
      - 49,065
+   * - 25 root gate buffers in the clock tree stage
+     - 526f14e, flow f843600 (stages before the clock tree from run 20)
+     - GDS, hand-off views, whole sign-off (SIGNOFF PASS)
+     - 67,182 final
+     - +5.3 at sign-off
+     - 0
+     - +5.0 at sign-off
+     - 0
+     - 0 router markers; kit DRC and LVS clean
+     - 49,065
