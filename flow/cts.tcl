@@ -81,9 +81,11 @@ foreach row [$block getRows] {
     set buffer_row $row
   }
 }
+set section_nets {}
 foreach gate $gates {
   set gate_clock [$gate findITerm GCLK]
   set section_net [$gate_clock getNet]
+  lappend section_nets [$section_net getName]
   set gate_net [odb::dbNet_create $block [$section_net getName]_gate]
   $gate_net setSigType CLOCK
   set buffer [odb::dbInst_create $block $gate_buffer_master [$gate getName]_buffer]
@@ -114,6 +116,62 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $macro_clocks] SRAM clock pins taken off the tree"
 
+# clock root at the pin
+# The SDC drives the port from a BUFx4. In run 25 that drove the 90 um of
+# wire from the north pin to the tree builder's first buffer at the core
+# centre, and two buffer levels there brought the gates' clock to 106 ps. A
+# BUFx16f in the highest row that spans the pin's x (under the class table
+# macros, 44 um below the pin) now drives the wire straight to the root
+# gates, and a second one near the gates takes the free-running registers.
+# The tree builder gets only the nets below those, so it adds no level
+# above the gates. On run 20's placement the root buffer switched at 62 ps.
+set core_port [$block findBTerm core_clk]
+set port_net [$core_port getNet]
+set pin_box [[lindex [$core_port getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set top_row "NULL"
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box xMin] > $pin_x || [$row_box xMax] < $pin_x} {
+    continue
+  }
+  if {$top_row eq "NULL" || [$row_box yMin] > [[$top_row getBBox] yMin]} {
+    set top_row $row
+  }
+}
+set root_net [odb::dbNet_create $block core_clk_root]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+set root_buffer [odb::dbInst_create $block $gate_buffer_master core_clk_root_buffer]
+[$root_buffer findITerm A] connect $port_net
+[$root_buffer findITerm Y] connect $root_net
+$root_buffer setOrient [$top_row getOrient]
+$root_buffer setLocation [expr {$pin_x - $pin_x % $site_width}] [[$top_row getBBox] yMin]
+$root_buffer setPlacementStatus PLACED
+
+set free_net [odb::dbNet_create $block core_clk_free]
+$free_net setSigType CLOCK
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm disconnect
+    $iterm connect $free_net
+  }
+}
+set free_buffer [odb::dbInst_create $block $gate_buffer_master core_clk_free_buffer]
+[$free_buffer findITerm A] connect $root_net
+[$free_buffer findITerm Y] connect $free_net
+$free_buffer setOrient [$centre_row getOrient]
+$free_buffer setLocation [expr {$row_x + round(double($centre_x - $row_x) / $site_width) * $site_width}] [expr {$row_y - 2 * $row_height}]
+$free_buffer setPlacementStatus PLACED
+puts "core_clk root buffer at the pin, [llength [$free_net getITerms]] free-running clock pins on their own buffer"
+
+# The list goes to the tree builder as one string, not as a Tcl list, which
+# would brace the walker's name with its escaped brackets.
+set tree_nets [concat $section_nets [list [$free_net getName] [[[$block findBTerm fabric_clk] getNet] getName]]]
+
 # clock tree
 # The clock wires are estimated on M5, whose resistance is near that of the
 # M6 and M7 trunks, rather than the platform's 51 ohm/um. Clusters of 24
@@ -136,7 +194,81 @@ clock_tree_synthesis \
   -balance_levels \
   -dont_use_dummy_load \
   -repair_clock_nets \
-  -apply_ndr none
+  -apply_ndr none \
+  -clk_nets [join $tree_nets " "]
+
+# SRAM clock pins onto the leaves
+# Each macro gets a leaf buffer of its own, a copy of the nearest leaf buffer
+# of its section, fed from the same net and placed at the macro's clock pin.
+# The macro is then clocked at its neighbours' delay, and no leaf net takes
+# the long wire to the pin. On run 06, where the pins joined the nearest leaf
+# net, those nets had the worst clock slew (up to 140 ps at the slow corner).
+# This comes before the splits below, which then count the new buffers. In
+# run 25 they came after, and one tunnel table branch net drove 14 buffers
+# with 57.6 ps of slew.
+proc leaf_drivers {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    set flops 0
+    set next {}
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      } elseif {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
+        incr flops
+      }
+    }
+    if {$flops > 0} {
+      lappend leaves $current
+    }
+    lappend queue {*}$next
+  }
+  return $leaves
+}
+
+foreach item $macro_clocks {
+  lassign $item inst net_name
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] ok pin_x pin_y
+  set best "NULL"
+  set best_distance 0
+  foreach leaf [leaf_drivers [$block findNet $net_name]] {
+    set driver [$leaf getFirstOutput]
+    lassign [$driver getAvgXY] ok x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no leaf of $net_name found for [$inst getName]"
+  }
+  set leaf_inst [$best getInst]
+  set input_net [[$leaf_inst findITerm A] getNet]
+  set name clkbuf_macro_[string map {. _} [$inst getName]]
+  set buffer [odb::dbInst_create $block [$leaf_inst getMaster] $name]
+  set macro_net [odb::dbNet_create $block clknet_macro_[string map {. _} [$inst getName]]]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $macro_net
+  $pin connect $macro_net
+  # at the pin; legalization moves it to the nearest free site off the macro
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%-40s on %-36s fed from %s, nearest leaf %.1f um away" [$inst getName] \
+    [$macro_net getName] [$input_net getName] [expr {double($best_distance) / $dbu}]]
+}
 
 # wide leaves split in two
 # The leaf nets route on M2 to M4, whose resistance is two to four times
@@ -251,6 +383,92 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 puts "$split clock buffers added to split leaf nets over [expr {$split_limit / $dbu}] um and branch nets over [expr {$branch_limit / $dbu}] um"
 
+# leaves dealt to the nearest branch buffer
+# A split half sits at the middle of its own leaves, and a leaf can be left
+# on a branch buffer that moved away with the others. In run 25 the register
+# file's latest leaf buffer sat 4 um from the source of its branch net but
+# hung on a buffer 44 um east of it, and its registers came 48 ps after the
+# section's mean. The leaves of all branch buffers on one net are dealt out
+# again, nearest first, each branch buffer taking at most a quarter more
+# than an even share, and the branch buffers move to the middle of their
+# leaves. Three rounds of this settle.
+set branch_groups {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength [lsearch -all -not [lmap iterm $loads {[[$iterm getInst] getMaster] getName}] BUF*]] > 0} {
+    continue
+  }
+  if {![drives_leaves $loads]} {
+    continue
+  }
+  dict lappend branch_groups [[[$driver getInst] findITerm A] getNet] [$driver getInst]
+}
+set regrouped 0
+dict for {input branches} $branch_groups {
+  if {[llength $branches] < 2} {
+    continue
+  }
+  set leaves {}
+  foreach branch $branches {
+    foreach iterm [[[$branch findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend leaves $iterm
+      }
+    }
+  }
+  set share [expr {int(ceil(1.25 * [llength $leaves] / [llength $branches]))}]
+  for {set round 0} {$round < 3} {incr round} {
+    set pairs {}
+    foreach leaf $leaves {
+      lassign [$leaf getAvgXY] ok leaf_x leaf_y
+      foreach branch $branches {
+        lassign [[$branch findITerm Y] getAvgXY] ok branch_x branch_y
+        lappend pairs [list [expr {abs($leaf_x - $branch_x) + abs($leaf_y - $branch_y)}] $leaf $branch]
+      }
+    }
+    set owner {}
+    set taken {}
+    foreach pair [lsort -integer -index 0 $pairs] {
+      lassign $pair distance leaf branch
+      if {[dict exists $owner $leaf] || ([dict exists $taken $branch] && [dict get $taken $branch] >= $share)} {
+        continue
+      }
+      dict set owner $leaf $branch
+      dict incr taken $branch
+    }
+    if {[dict size $taken] < [llength $branches]} {
+      break
+    }
+    foreach leaf $leaves {
+      set net [[[dict get $owner $leaf] findITerm Y] getNet]
+      if {[$leaf getNet] ne $net} {
+        $leaf disconnect
+        $leaf connect $net
+        incr regrouped
+      }
+    }
+    foreach branch $branches {
+      set own {}
+      foreach iterm [[[$branch findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend own $iterm
+        }
+      }
+      place_at_centroid $branch $own
+    }
+  }
+}
+puts "$regrouped leaf buffers moved to a nearer branch buffer in [dict size $branch_groups] groups"
+
 # long branch nets shared with the net above
 # The split halves sit at the middle of their leaves, so the net above them
 # can reach far out from a buffer that the tree builder left near the root.
@@ -304,78 +522,121 @@ foreach net [$block getNets] {
 }
 puts "$moved branch buffers moved toward their loads"
 
-# SRAM clock pins onto the leaves
-# Each macro gets a leaf buffer of its own, a copy of the nearest leaf buffer
-# of its section, fed from the same net and placed at the macro's clock pin.
-# The macro is then clocked at its neighbours' delay, and no leaf net takes
-# the long wire to the pin. On run 06, where the pins joined the nearest leaf
-# net, those nets had the worst clock slew (up to 140 ps at the slow corner).
-proc leaf_drivers {net} {
-  set leaves {}
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue current]
-    set flops 0
-    set next {}
-    foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
-        foreach out [[$iterm getInst] getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend next [$out getNet]
-          }
-        }
-      } elseif {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
-        incr flops
-      }
-    }
-    if {$flops > 0} {
-      lappend leaves $current
-    }
-    lappend queue {*}$next
-  }
-  return $leaves
-}
-
-foreach item $macro_clocks {
-  lassign $item inst net_name
-  set pin [$inst findITerm clk]
-  lassign [$pin getAvgXY] ok pin_x pin_y
-  set best "NULL"
-  set best_distance 0
-  foreach leaf [leaf_drivers [$block findNet $net_name]] {
-    set driver [$leaf getFirstOutput]
-    lassign [$driver getAvgXY] ok x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  if {$best eq "NULL"} {
-    error "no leaf of $net_name found for [$inst getName]"
-  }
-  set leaf_inst [$best getInst]
-  set input_net [[$leaf_inst findITerm A] getNet]
-  set name clkbuf_macro_[string map {. _} [$inst getName]]
-  set buffer [odb::dbInst_create $block [$leaf_inst getMaster] $name]
-  set macro_net [odb::dbNet_create $block clknet_macro_[string map {. _} [$inst getName]]]
-  $macro_net setSigType CLOCK
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm Y] connect $macro_net
-  $pin connect $macro_net
-  # at the pin; legalization moves it to the nearest free site off the macro
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "%-40s on %-36s fed from %s, nearest leaf %.1f um away" [$inst getName] \
-    [$macro_net getName] [$input_net getName] [expr {double($best_distance) / $dbu}]]
-}
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+ttr_apply_padding
+detailed_placement
+
+# sections balanced
+# The tree builder builds each section's tree on its own and does not
+# balance them against each other or against the free-running registers
+# (valid chain, credit counter, enable flops and synchronizers). On run 20's
+# placement the section means at the slow corner spread from 248.6 ps (key
+# builder) to 309.4 ps (descriptor queue), and the free-running registers
+# came 119.9 ps ahead of the latest section. BUFx16f stages, about 19 ps each,
+# go in front of each section's first buffer until its mean is within 12 ps
+# of the latest section's mean.
+proc clock_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        dict set sinks [$inst getName] 1
+      }
+    }
+  }
+  return $sinks
+}
+
+proc section_means {heads} {
+  set section_of {}
+  foreach head $heads {
+    dict for {name value} [clock_sinks [[$head findITerm Y] getNet]] {
+      dict set section_of $name $head
+    }
+  }
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set sums {}
+  set counts {}
+  dict for {pin corners} $pins {
+    set sink [[[sta::sta_to_db_pin $pin] getInst] getName]
+    if {[dict exists $section_of $sink]} {
+      set head [dict get $section_of $sink]
+      dict set sums $head [expr {[lookup $sums $head] + 1e12 * [dict get $corners slow]}]
+      dict incr counts $head
+    }
+  }
+  foreach head $heads {
+    if {![dict exists $counts $head]} {
+      error "no timed register below [$head getName]"
+    }
+  }
+  return [dict map {head sum} $sums {expr {$sum / [dict get $counts $head]}}]
+}
+
+proc lookup {values key} {
+  return [expr {[dict exists $values $key] ? [dict get $values $key] : 0.0}]
+}
+
+# A stage goes in front of the head buffer, stacked in the rows beside it.
+proc add_stage {head master index step} {
+  set block [ord::get_db_block]
+  set name [$head getName]_stage$index
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set stage [odb::dbInst_create $block $master $name]
+  set input [$head findITerm A]
+  [$stage findITerm A] connect [$input getNet]
+  $input disconnect
+  $input connect $net
+  [$stage findITerm Y] connect $net
+  lassign [$head getLocation] x y
+  $stage setOrient [$head getOrient]
+  $stage setLocation $x [expr {$y + ($index + 1) * $step}]
+  $stage setPlacementStatus PLACED
+}
+
+# The target is the latest mean before any stage is added, so that the
+# stages never push the latest section further out.
+set heads [concat [list $free_buffer] [lmap gate $gates {$block findInst [$gate getName]_buffer}]]
+set stages {}
+set target ""
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set means [section_means $heads]
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  set added 0
+  foreach head $heads {
+    set lag [expr {$target - [dict get $means $head]}]
+    puts [format "%-48s mean %.1f ps, %.1f ps ahead" [$head getName] [dict get $means $head] $lag]
+    set count [expr {round($lag / 19.0)}]
+    if {$lag <= 12 || $count < 1} {
+      continue
+    }
+    set step [expr {$head eq $free_buffer ? -$row_height : $row_height}]
+    for {set count 0} {$count < round($lag / 19.0)} {incr count} {
+      add_stage $head $gate_buffer_master [expr {[dict exists $stages $head] ? [dict get $stages $head] : 0}] $step
+      dict incr stages $head
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+}
+dict for {head count} $stages {
+  puts "[$head getName]: $count stages"
+}
 ttr_apply_padding
 detailed_placement
 
