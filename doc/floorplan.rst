@@ -371,13 +371,17 @@ against 3,060. ``scripts/check_clock_tree.tcl`` fails a root gate more than
 10 um from the centre. The first layout built this way (run 20) did not
 lower the idle power, because the tree builder balanced the longer gated
 latency with 23 delay buffers on the free-running part of the tree, which
-toggle in an idle block. ``core_clk`` enters on the north edge
-and reaches them through the root tree, which also feeds the few ungated
-flops. Below each gate ``clock_tree_synthesis`` builds the section's own tree
-from LVT buffers (BUFx8, BUFx12 and BUFx16f), with leaf clusters of at most
-16 sinks within 35 um and levels balanced across the gates. The clock wires
-are estimated on M5 during the build, whose resistance is close to that of
-the M6 and M7 trunks, rather than with the platform's default of 51 ohm/um.
+toggle in an idle block. ``core_clk`` enters on the north edge near its
+middle. A BUFx16f in the highest row that spans the pin, just under the
+class table macros, drives the wire straight down to the root gates and to
+a second BUFx16f near them, which feeds the few free-running flops (valid
+chain, credit counter, enable flops and synchronizers). Below each gate, and
+below that buffer, ``clock_tree_synthesis`` builds a tree of its own from
+LVT buffers (BUFx8, BUFx12 and BUFx16f), with leaf clusters of at most 16
+sinks within 35 um. The tree builder is given only those nets
+(``-clk_nets``), so it adds no level above the gates. The clock wires are
+estimated on M5 during the build, whose resistance is close to that of the
+M6 and M7 trunks, rather than with the platform's default of 51 ohm/um.
 
 The leaf nets route on M2 to M4, whose resistance is two to four times that
 of M6 and M7, so a wide leaf is slow at its far sinks. In run 06 every leaf
@@ -474,6 +478,25 @@ keeps a check for a gate whose output is still over 150 ps, and adds a BUFx4
 beside it (run 24 needed one, at the FIFO's gate, before the tree stage had
 the buffers).
 
+Up to run 25 the tree builder also built the net from the pin to the gates.
+The port's BUFx4 (the SDC's driving cell) drove the 90 um to a buffer at
+the centre, and after a second level there the gates' clock inputs switched
+at 106 ps at the slow corner. With the root buffer at the pin they switch at
+about 76 ps (run 27's tree stage, estimated). Since each section's tree is
+now built alone, nothing balances the sections against each other. On run
+20's placement their means spread from 248.6 ps (key builder) to 309.4 ps
+(descriptor FIFO), and the free-running flops came 119.9 ps ahead of the
+latest section. After the tree, BUFx16f stages of about 19 ps each go in
+front of each section's first buffer (the gate buffer, or the free-running
+flops' buffer) until the section's mean lies within 12 ps of the latest
+mean, taken before any stage was added. The stages stack in the rows above
+the gate buffers and below the free-running buffer. In run 27 the key
+builder got four, the class lookup three, the tunnel table, shifter and
+walker one each, and the free-running flops seven. The stage estimate on
+run 20's placement then read 287.6 to 319.9 ps for all registers at the
+slow corner (skew 32.3 ps), against 312.5 to 354.3 ps with the tree of run
+25.
+
 A split half sits at the middle of its own leaves, so the net above it can
 reach far out from a buffer that the tree builder left near the root. In
 run 24 one branch net of the register file ran 86 um east from the core
@@ -503,7 +526,21 @@ it the twelve macros get a branch of their own that arrives well before the
 registers that feed them. Afterwards each macro gets a leaf buffer of its
 own, a copy of the nearest leaf buffer of its section, fed from the same net
 and placed at the macro's clock pin. The macro is then clocked with its
-neighbours, and no leaf net carries the long wire to a macro pin.
+neighbours, and no leaf net carries the long wire to a macro pin. This
+happens before the splits, so that they count the macro buffers. In run 25
+it came after them, and one branch net of the tunnel table drove fourteen
+buffers with 57.6 ps of slew, which put the table's latest registers 36 ps
+after the section's mean.
+
+After the splits the leaves of all branch buffers on one net are dealt out
+again to the nearest of them, closest pairs first, each branch buffer
+taking at most a quarter more than an even share, and each branch buffer
+moves to the middle of its leaves. Three rounds of this settle. A split half
+follows its own leaves, so a leaf could be left on a branch buffer that had
+moved away with the others. In run 25 the register file's latest leaf buffer
+sat 4 um from the source of its branch net but hung on a buffer 44 um east
+of it, and its registers came 48 ps after their neighbours. In run 27 the
+regrouping moved 349 leaf buffers in 41 groups.
 
 After the tree the SDC is read again with the clocks propagated, so that the
 port budgets count from the built tree's mean arrival, and setup and hold

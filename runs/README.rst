@@ -259,3 +259,23 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - 0
      - 0 router markers; kit DRC and LVS clean
      - 49,065
+   * - 26 clean rebuild of run 25's flow
+     - 526f14e, flow f843600 (commit 3e8174b, empty build folder)
+     - GDS, hand-off views, whole sign-off (SIGNOFF PASS)
+     - 67,182 final
+     - +5.3 at sign-off
+     - 0
+     - +5.0 at sign-off
+     - 0
+     - 0 router markers; kit DRC and LVS clean
+     - 49,065
+   * - 28 trunk dives, global route and trunk-only routing trials
+     - 526f14e, run 25's tree
+     - global route (trunk-only detailed route crashed)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 49,065

@@ -19,27 +19,35 @@ SRAM macros in red. The stream enters on the west, the tunnel table fills
 the east half, and the channels between the macro pairs carry the compare
 logic.
 
-**Status.** `signoff run` passes: run 25
-(`runs/25-gate-buffers-in-tree.rst`) ended with
+**Status.** `signoff run` passes, and `make signoff` has now run in one
+piece from a clean checkout: run 26 (`runs/26-clean-rebuild.rst`) built
+commit 3e8174b from an empty build folder to GDS, the hand-off views, the
+whole sign-off and the own checks, and ended with
 
     SIGNOFF PASS ttr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The block is still not signed off as a whole, because two of the project's
-own checks fail on the same layout: the clock tree's skew and insertion
-targets, and the trunk-layer rule (63 segments below M6). `make signoff`
-therefore fails, and both misses stand in `signoff/pending`. Run 25 is the
-frozen RTL (526f14e) with the flow of commit f843600, whose clock-tree stage
-puts a buffer beside every root gate and moves long branch buffers towards
-their loads. The stages from synthesis to placement are those of run 20, a
-rebuild from a clean checkout at da57654 whose scripts and inputs are
-unchanged since, so make took them over by their content stamps and started
-at the clock tree. Run 25 has not been rebuilt from a clean checkout in one
-piece. The whole command ran from a clone under the checkout, so the lock
-was compared. It passed setup (+5.3 ps), hold (+5.0 ps), the port
-registers of both clocks, slew and capacitance, the clock-pin slew,
-routing (0 router markers), DRC, LVS, IR drop and power, in both modes and
-at every corner. Its figures are in `runs/signoff.csv`. The figures below
-come from run 25 unless the row names another source.
+Its final DEF and netlist are byte for byte those of run 25
+(`runs/25-gate-buffers-in-tree.rst`), which had taken its stages up to
+placement from an earlier build, so the figures below are run 25's and
+run 26's alike. The block is still not signed off as a whole, because two of
+the project's own checks fail on that layout: the clock tree's skew and
+insertion targets, and the trunk-layer rule (63 segments below M6).
+`make signoff` therefore fails, and both misses stand in `signoff/pending`.
+The layout is the frozen RTL (526f14e) with the flow of commit f843600. The
+sign-off passed setup (+5.3 ps), hold (+5.0 ps), the port registers of both
+clocks, slew and capacitance, the clock-pin slew, routing (0 router
+markers), DRC, LVS, IR drop and power, in both modes and at every corner.
+Its figures are in `runs/signoff.csv`. Both runs ran from a clone under the
+checkout, so the lock was compared.
+
+The clock-tree stage of the current commit is newer than that layout. It
+puts the clock root at the pin, builds trees only below the root gates and
+balances the sections with buffer stages (`flow/cts.tcl`, 983118b). Run 27
+takes it from run 20's placement through the whole flow, and its sign-off
+is not complete yet. At detailed route, before the ECO stages, it read a
+core skew of 71.8 ps at SS and 56.7 ps at FF and an insertion delay of
+359.9 ps, against 82.3 ps, 65.2 ps and 398.0 ps for run 25 at the same stage
+(`scripts/check_clock_tree.tcl` with the stage's extraction).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -94,32 +102,38 @@ Open (the clock tree and trunk-layer misses stand in `signoff/pending` with
 their figures):
 
 - The clock tree's own targets (the specification's, not the command's):
-  core skew 60 ps and insertion 300 ps. Run 25 reads 81.8 ps at SS and
-  64.5 ps at FF, and 397.7 ps (run 24: 102.1, 89.5 and 443.5 ps). Since
-  the tree stage puts a BUFx16f beside every root gate (f843600), the
-  sections' mean arrivals lie between 332.5 and 357.2 ps, and six of the
-  eight sections span 24 to 38 ps each. The register file's tree (317.7 to
-  397.7 ps) and the tunnel table's (344.1 to 392.9 ps) hold the latest
-  clock pins. The register file's hang on a branch net of seven leaf
-  buffers over 74 um, which the branch split leaves whole because it needs
-  eight. The tunnel table's hang on a branch net that drives fourteen
-  buffers, four of them the macros' own, added after the splits, and
-  reaches them with 58 ps of slew. The
-  routed tree is about 40 ps wider than its estimate at the tree stage.
-  Every routed tree missed both targets (runs 10, 19, 20, 21, 23, 24 and
-  25). The latest register sits nine cell stages below the clock pin, and
-  the root gates' outputs already switch at about 135 ps. The
-  fabric tree meets its 80 ps (48.6 ps).
+  core skew 60 ps and insertion 300 ps. Runs 25 and 26 read 81.8 ps at SS
+  and 64.5 ps at FF, and 397.7 ps. There the register file's tree (317.7 to
+  397.7 ps) and the tunnel table's (344.1 to 392.9 ps) held the latest clock
+  pins, behind a branch net of seven leaf buffers over 74 um and a branch
+  net that drove fourteen buffers. The tree stage of 983118b (run 27) takes
+  the tree builder's two levels out between the pin and the gates, balances
+  the sections with buffer stages, hangs the macro buffers before the
+  splits and deals leaf buffers to the nearest branch buffer. At detailed
+  route run 27 read 71.8 ps at SS, 56.7 ps at FF and 359.9 ps, with every
+  section but the register file within 19.6 to 35.5 ps. The register file's
+  registers in the east half (`command_data`, `result_data`) still come
+  last, behind a branch buffer near the core centre that drives five
+  buffers up to 60 um away. The routed sections' means also spread from
+  305.9 to 328.1 ps, the three front sections earliest, where the tree
+  stage's estimate had put them within 12 ps of each other. Every routed tree has missed the insertion target, in
+  three different structures (runs 24, 25 and 27): the latest register
+  sits eight or nine cell stages below the pin, and the root gates'
+  outputs switch at about 112 ps. The fabric tree met its 80 ps in run 25 (48.6 ps)
+  and read 85.4 ps at SS in run 27 before the ECO, which in run 25 took it
+  from 100.1 to 48.6 ps.
 - Clock trunk layers: 63 trunk segments below M6 more than 2 um from a
-  pin in run 25, 55.1 um in all (64 and 58.5 um in run 24, 181 in run 08).
-  The global router's guides of trunk nets are moved to M6 and M7 before
-  detailed routing, and still the router changes M6 tracks by short M5
-  jogs and leaves M3 and M4 pin stubs a little over 2 um long, most of
-  them along the rows through the core centre where the root gates and
-  first buffers sit. Routing the trunks first under temporary
-  obstructions on M3 to M5 (run 22, a trial) left 33, because the
-  obstructions must stay open around the many trunk pins there, and was
-  not adopted.
+  pin in runs 25 and 26, 55.1 um in all (64 and 58.5 um in run 24, 181 in
+  run 08). Run 28 (`runs/28-trunk-dives.rst`) found two causes. 43 short
+  dives (7.5 um) pass under the grid's via stacks, whose cut enclosures
+  close the M6 and M7 tracks beside each supply wire, and 20 longer
+  segments (47.5 um) join two leaf buffers of one branch net, about 3 um
+  apart, directly on M3 or M4. Obstructing the tracks beside the supply
+  wires cost 4% of M6 and M7 capacity at global route without overflow,
+  but its routing trial crashed before writing its result, and no change
+  was made to the flow. Earlier attempts moved the trunk guides to M6 and
+  M7 (run 09, in the flow) and routed the trunks first under temporary
+  obstructions (run 22, a trial, 33 left).
 - The first ECO still puts a BUFx4 beside a root gate whose output slew is
   over 150 ps, and it would time that gate's net without its wire, because
   the routed SPEF names the gate as the net's driver. In run 24 its repair
@@ -135,8 +149,9 @@ their figures):
   macros, so a leaf can keep registers on both sides of an SRAM. The first
   ECO repairs the clock pins behind such leaves (four in run 13), but the
   stage itself still builds them.
-- The clock-tree stage did not repeat exactly at a fixed thread count:
-  run 09's database differs from run 08's although both logs are the same.
+- The clock-tree stage did not repeat exactly at a fixed thread count in
+  one case: run 09's database differs from run 08's although both logs are
+  the same. Run 26 repeated run 25's tree database exactly.
 - The scan shift simulation has no delays, and its copy of the netlist has
   the clock buffers taken out, so it shows the chains' order and
   inversions but not their hold timing, which rests on the sign-off timing
@@ -187,13 +202,10 @@ stitching), clock tree, global route with repair, detailed route, ECO on
 the routed database, a setup and hold ECO on the ECO's extraction, and
 fill. Each saves a database in `build/ttr/` and reruns when the content of
 its inputs changes. `build/` may be a link to a folder elsewhere. From a
-clean checkout `make signoff` takes about five hours on 8 threads. The
-stage times were 5 minutes for synthesis and floorplan, 3 for the grid and
-14 for placement in run 07, 4 for the clock tree, 27 for global route, 58
-for detailed route and 27 for the ECO in run 09, 75 for the setup and hold
-ECO with its three routing passes in run 19, and 15 for fill, GDS and the
-hand-off views, about 40 for sign-off and about 25 for the own checks in
-run 10. In run 25, which started at the clock tree, the clock tree took 4
-minutes, global route 29, detailed route 56, the first ECO with its
-extraction 37, the hold ECO 29, fill, GDS and the hand-off views 12,
-sign-off 45 and the own checks 30.
+clean checkout `make signoff` took 4 hours 41 minutes on 8 threads (run 26):
+2 minutes for synthesis and floorplan, 3 for the grid, 16 for placement, 6
+for the clock tree, 27 for global route, 53 for detailed route, 35 for the
+extraction and first ECO, 32 for the hold ECO, 6 for fill and GDS, 11 for
+the hand-off views, 48 for sign-off and 43 for the own checks, with a second
+run sharing the machine. An ECO stage that the router stops (DRT-1231) runs
+again in a new session, which adds about 20 minutes each time.
