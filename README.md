@@ -94,9 +94,9 @@ static IR drop, parasitics, the constraints and exceptions, setup and hold
 in every mode and at every corner, slew and capacitance, the clock-pin
 slew, the port budgets, the port registers of both clocks, the SLVT and
 gated shares, idle power, scan shift and the four-state reset check. CI
-passed 15 of 15 steps through `.ci/run` in a clean clone of f843600 in
-25.3 minutes, while run 25's global route shared the machine. The commits
-after it change only the documents, the run record and the pending list.
+passed 15 of 15 steps through `.ci/run` in a clean clone of 5f703eb in
+22.9 minutes, while run 27's ECO stages shared the machine. The commits
+after it change only the documents.
 
 Open (the clock tree and trunk-layer misses stand in `signoff/pending` with
 their figures):
