@@ -279,3 +279,13 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - 0
      - -
      - 49,065
+   * - 27 clock root at the pin, sections balanced
+     - 526f14e, flow 983118b (stages before the clock tree from run 20)
+     - GDS, hand-off views; sign-off not ended when recorded
+     - 68,221 final
+     - 0.0 after the hold ECO
+     - 0
+     - +5.0 after the hold ECO
+     - 0
+     - 1 router marker (M2 short) after the hold ECO
+     - 49,065

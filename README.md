@@ -43,11 +43,12 @@ checkout, so the lock was compared.
 The clock-tree stage of the current commit is newer than that layout. It
 puts the clock root at the pin, builds trees only below the root gates and
 balances the sections with buffer stages (`flow/cts.tcl`, 983118b). Run 27
-takes it from run 20's placement through the whole flow, and its sign-off
-is not complete yet. At detailed route, before the ECO stages, it read a
-core skew of 71.8 ps at SS and 56.7 ps at FF and an insertion delay of
-359.9 ps, against 82.3 ps, 65.2 ps and 398.0 ps for run 25 at the same stage
-(`scripts/check_clock_tree.tcl` with the stage's extraction).
+(`runs/27-root-at-pin.rst`) took it from run 20's placement to GDS. Its
+final layout reads a core skew of 72.0 ps at SS and 56.8 ps at FF and an
+insertion delay of 360.1 ps, against 81.8 ps, 64.5 ps and 397.7 ps, with the
+fabric tree at 55.8 ps (`scripts/check_clock_tree.tcl` with the hold ECO's
+extraction). The hold ECO left one router marker, an M2 short between two
+signal nets, and its sign-off run had not ended when this was written.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -109,9 +110,9 @@ their figures):
   net that drove fourteen buffers. The tree stage of 983118b (run 27) takes
   the tree builder's two levels out between the pin and the gates, balances
   the sections with buffer stages, hangs the macro buffers before the
-  splits and deals leaf buffers to the nearest branch buffer. At detailed
-  route run 27 read 71.8 ps at SS, 56.7 ps at FF and 359.9 ps, with every
-  section but the register file within 19.6 to 35.5 ps. The register file's
+  splits and deals leaf buffers to the nearest branch buffer. Run 27's
+  final layout read 72.0 ps at SS, 56.8 ps at FF (met) and 360.1 ps, with
+  every section but the register file within 19.6 to 35.5 ps. The register file's
   registers in the east half (`command_data`, `result_data`) still come
   last, behind a branch buffer near the core centre that drives five
   buffers up to 60 um away. The routed sections' means also spread from
@@ -119,9 +120,8 @@ their figures):
   stage's estimate had put them within 12 ps of each other. Every routed tree has missed the insertion target, in
   three different structures (runs 24, 25 and 27): the latest register
   sits eight or nine cell stages below the pin, and the root gates'
-  outputs switch at about 112 ps. The fabric tree met its 80 ps in run 25 (48.6 ps)
-  and read 85.4 ps at SS in run 27 before the ECO, which in run 25 took it
-  from 100.1 to 48.6 ps.
+  outputs switch at about 112 ps. The fabric tree meets its 80 ps (48.6 ps in run 25,
+  55.8 ps in run 27).
 - Clock trunk layers: 63 trunk segments below M6 more than 2 um from a
   pin in runs 25 and 26, 55.1 um in all (64 and 58.5 um in run 24, 181 in
   run 08). Run 28 (`runs/28-trunk-dives.rst`) found two causes. 43 short
@@ -134,6 +134,10 @@ their figures):
   was made to the flow. Earlier attempts moved the trunk guides to M6 and
   M7 (run 09, in the flow) and routed the trunks first under temporary
   obstructions (run 22, a trial, 33 left).
+- Run 27's hold ECO ended with one router marker after its three routing
+  passes, a short on M2 between `u_back.u_key_builder.src_addr_c17[4]` and
+  a repair buffer's net at (129.07, 120.80). The stage writes its database
+  with the marker, and nothing in the flow repairs it afterwards.
 - The first ECO still puts a BUFx4 beside a root gate whose output slew is
   over 150 ps, and it would time that gate's net without its wire, because
   the routed SPEF names the gate as the net's driver. In run 24 its repair
