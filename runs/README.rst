@@ -269,16 +269,6 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - 0
      - 0 router markers; kit DRC and LVS clean
      - 49,065
-   * - 28 trunk dives, global route and trunk-only routing trials
-     - 526f14e, run 25's tree
-     - global route (trunk-only detailed route crashed)
-     - -
-     - -
-     - -
-     - -
-     - 0
-     - -
-     - 49,065
    * - 27 clock root at the pin, sections balanced
      - 526f14e, flow 983118b (stages before the clock tree from run 20)
      - GDS, hand-off views; sign-off not ended when recorded
@@ -288,4 +278,14 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - +5.0 after the hold ECO
      - 0
      - 1 router marker (M2 short) after the hold ECO
+     - 49,065
+   * - 28 trunk dives, global route and trunk-only routing trials
+     - 526f14e, run 25's tree
+     - global route (trunk-only detailed route crashed)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
      - 49,065
