@@ -42,8 +42,9 @@ checkout, so the lock was compared.
 
 The clock-tree stage of the current commit is newer than that layout. It
 puts the clock root at the pin, builds trees only below the root gates and
-balances the sections with buffer stages (`flow/cts.tcl`, 983118b). Run 27
-(`runs/27-root-at-pin.rst`) took it from run 20's placement to GDS. Its
+balances the sections with buffer stages (`flow/cts.tcl`, 983118b), so a
+`make signoff` of the current commit builds that flow and not run 26's.
+Run 27 (`runs/27-root-at-pin.rst`) took it from run 20's placement to GDS. Its
 final layout reads a core skew of 72.0 ps at SS and 56.8 ps at FF and an
 insertion delay of 360.1 ps, against 81.8 ps, 64.5 ps and 397.7 ps, with the
 fabric tree at 55.8 ps (`scripts/check_clock_tree.tcl` with the hold ECO's
