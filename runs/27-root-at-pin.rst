@@ -183,6 +183,14 @@ tracks held, and 60 trunk segments below M6 away from pins (63 in run 25),
 Sign-off
 --------
 
-``make signoff`` went on to the hand-off views and the sign-off run, which
-had not ended when this record was written. Its verdict is not part of
-this record.
+``make signoff`` ran from a clone under the checkout, so the lock was
+compared, and the sign-off run ended with::
+
+    SIGNOFF PASS ttr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It passed setup (+11.6 ps, against +5.3 ps in run 25), hold (+5.0 ps), the
+kit's DRC and LVS and its own routing check, so the router's one M2 marker
+shows in no sign-off check. Its figures are in ``runs/signoff.csv``. The own
+checks that ``make signoff`` runs after it had not ended when this record
+was written. The clock tree and rule figures above come from the same two
+scripts run by hand on the final database.

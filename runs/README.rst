@@ -271,13 +271,13 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - 49,065
    * - 27 clock root at the pin, sections balanced
      - 526f14e, flow 983118b (stages before the clock tree from run 20)
-     - GDS, hand-off views; sign-off not ended when recorded
+     - GDS, hand-off views, whole sign-off (SIGNOFF PASS)
      - 68,221 final
-     - 0.0 after the hold ECO
+     - +11.6 at sign-off
      - 0
-     - +5.0 after the hold ECO
+     - +5.0 at sign-off
      - 0
-     - 1 router marker (M2 short) after the hold ECO
+     - 1 router marker (M2 short) after the hold ECO; kit DRC and LVS clean
      - 49,065
    * - 28 trunk dives, global route and trunk-only routing trials
      - 526f14e, run 25's tree

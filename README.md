@@ -37,8 +37,7 @@ The layout is the frozen RTL (526f14e) with the flow of commit f843600. The
 sign-off passed setup (+5.3 ps), hold (+5.0 ps), the port registers of both
 clocks, slew and capacitance, the clock-pin slew, routing (0 router
 markers), DRC, LVS, IR drop and power, in both modes and at every corner.
-Its figures are in `runs/signoff.csv`. Both runs ran from a clone under the
-checkout, so the lock was compared.
+Both runs ran from a clone under the checkout, so the lock was compared.
 
 The clock-tree stage of the current commit is newer than that layout. It
 puts the clock root at the pin, builds trees only below the root gates and
@@ -48,8 +47,13 @@ Run 27 (`runs/27-root-at-pin.rst`) took it from run 20's placement to GDS. Its
 final layout reads a core skew of 72.0 ps at SS and 56.8 ps at FF and an
 insertion delay of 360.1 ps, against 81.8 ps, 64.5 ps and 397.7 ps, with the
 fabric tree at 55.8 ps (`scripts/check_clock_tree.tcl` with the hold ECO's
-extraction). The hold ECO left one router marker, an M2 short between two
-signal nets, and its sign-off run had not ended when this was written.
+extraction). Its sign-off run also ended with SIGNOFF PASS, with setup at
++11.6 ps and hold at +5.0 ps, and `runs/signoff.csv` now holds its figures.
+The hold ECO left one router marker, an M2 short between two signal nets,
+which the kit's DRC and the sign-off routing check do not show. Run 27's
+own checks in `make signoff` had not ended when this was written, and its
+clock tree and rule figures come from the same scripts run by hand on the
+final database. The trunk-layer rule still fails there (60 segments).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -138,7 +142,8 @@ their figures):
 - Run 27's hold ECO ended with one router marker after its three routing
   passes, a short on M2 between `u_back.u_key_builder.src_addr_c17[4]` and
   a repair buffer's net at (129.07, 120.80). The stage writes its database
-  with the marker, and nothing in the flow repairs it afterwards.
+  with the marker, and nothing in the flow repairs it afterwards. The kit's
+  DRC and the sign-off routing check passed on that layout.
 - The first ECO still puts a BUFx4 beside a root gate whose output slew is
   over 150 ps, and it would time that gate's net without its wire, because
   the routed SPEF names the gate as the net's driver. In run 24 its repair
