@@ -102,7 +102,7 @@ slew, the port budgets, the port registers of both clocks, the SLVT and
 gated shares, idle power, scan shift and the four-state reset check. CI
 passed 15 of 15 steps through `.ci/run` in a clean clone of 5f703eb in
 22.9 minutes, while run 27's ECO stages shared the machine. The commits
-after it change only the documents.
+after it change only the documents, the run records and the pending list.
 
 Open (the clock tree and trunk-layer misses stand in `signoff/pending` with
 their figures):
