@@ -63,6 +63,29 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   ttr_eco_reroute [ttr_eco_snapshot] $report_dir $nets
 }
 
+# cells at the markers moved
+# In run 27 an M2 short between src_addr_c17[4] and net9651 stayed through
+# three routes of both nets and their neighbours. A cell with a pin on a
+# marker net within 1 um of a marker that is still left moves two sites
+# east, and the legalizer and the router take it from there, twice at most.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set cells [ttr_cells_at_markers $report_dir/route_drc.rpt 1.0]
+  if {[llength $cells] == 0} {
+    break
+  }
+  set marker_nets [ttr_marker_nets $report_dir/route_drc.rpt]
+  file rename -force $report_dir/route_drc.rpt $report_dir/route_drc_move$pass.rpt
+  set before [ttr_eco_snapshot]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + 2 * $site_width}] $y
+    puts "[$inst getName] moved two sites east, off a router marker"
+  }
+  global_route -start_incremental
+  ttr_eco_reroute $before $report_dir $marker_nets
+}
+
 write_db $build_dir/6_eco_hold.odb
 
 # timing with fresh extraction once the database is written

@@ -180,6 +180,50 @@ proc ttr_nets_near_markers {report margin} {
   return $nets
 }
 
+# Movable standard cells with a pin on a signal net of a marker, within a
+# margin of that marker.
+proc ttr_cells_at_markers {report margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set reach [expr {round($margin * $dbu)}]
+  set channel [open $report]
+  set names {}
+  set cells {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {srcs:} $line]} {
+      set names [lmap {-> name} [regexp -all -inline {net:(\S+)} $line] {set name}]
+      continue
+    }
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      continue
+    }
+    set x1 [expr {round($x1 * $dbu) - $reach}]
+    set y1 [expr {round($y1 * $dbu) - $reach}]
+    set x2 [expr {round($x2 * $dbu) + $reach}]
+    set y2 [expr {round($y2 * $dbu) + $reach}]
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "marker net $name of $report not in the database"
+      }
+      if {[$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set box [$iterm getBBox]
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"
+            || [$box xMin] >= $x2 || [$box xMax] <= $x1 || [$box yMin] >= $y2 || [$box yMax] <= $y1} {
+          continue
+        }
+        dict set cells $inst 1
+      }
+    }
+  }
+  close $channel
+  return [dict keys $cells]
+}
+
 # Guides over the box of a net's pins, 2 um wider on every side, on M1 to M5.
 proc ttr_guides_over_pins {net} {
   set block [ord::get_db_block]

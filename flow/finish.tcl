@@ -1,6 +1,7 @@
 # Rivanna-TTR filler, final database and stream-out views
 source flow/setup.tcl
 source flow/rules.tcl
+source flow/trunks.tcl
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/ttr"}]
 set report_dir $build_dir/reports/finish
@@ -8,6 +9,7 @@ file mkdir $report_dir
 
 read_db $build_dir/6_eco_hold.odb
 set block [ord::get_db_block]
+puts "[ttr_clear_supply_sides] obstructions beside supply wires removed"
 
 # filler
 # Plain fillers only. Decaps would add leakage to the idle power, and cells

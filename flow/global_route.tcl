@@ -20,6 +20,7 @@ unset_case_analysis [get_ports scan_en]
 # tracks are obstructions in the database, so neither router uses them.
 ttr_clock_trunk_layers
 set_global_routing_layer_adjustment M2-M7 0.25
+puts "[ttr_block_supply_sides] tracks beside M6 and M7 supply wires obstructed"
 
 # global route
 pin_access

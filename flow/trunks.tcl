@@ -96,3 +96,275 @@ proc ttr_lift_trunk_guides {nets} {
   }
   return $lifted
 }
+
+# tracks beside the supply wires
+# Each M6 and M7 supply wire carries via stacks down to the M5 straps and up
+# to the M8 straps, and their enclosures close the next track on either
+# side at every stack. A clock trunk on such a track has to leave M6 and M7
+# at each stack, and in run 25 most trunk segments below M6 away from pins
+# were these dives, 0.2 to 0.4 um long under the M5 straps. From global
+# routing to the last ECO both neighbours of every supply wire are
+# obstructed over the wire's length, and the finish stage removes them.
+proc ttr_supply_side_boxes {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set boxes {}
+  foreach layer_name {M6 M7} {
+    set layer [$tech findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    if {$horizontal} {
+      set pitch [lindex [$grid getGridPatternY 0] 2]
+    } else {
+      set pitch [lindex [$grid getGridPatternX 0] 2]
+    }
+    set half [expr {[$layer getWidth] / 2}]
+    foreach net_name {VDD VSS} {
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire isVia] || [$wire getTechLayer] ne $layer} {
+            continue
+          }
+          foreach side {-1 1} {
+            if {$horizontal} {
+              set track [expr {([$wire yMin] + [$wire yMax]) / 2 + $side * $pitch}]
+              lappend boxes [list $layer_name [$wire xMin] [expr {$track - $half}] [$wire xMax] [expr {$track + $half}]]
+            } else {
+              set track [expr {([$wire xMin] + [$wire xMax]) / 2 + $side * $pitch}]
+              lappend boxes [list $layer_name [expr {$track - $half}] [$wire yMin] [expr {$track + $half}] [$wire yMax]]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $boxes]
+}
+
+proc ttr_block_supply_sides {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set boxes [ttr_supply_side_boxes]
+  if {[llength $boxes] == 0} {
+    error "no M6 or M7 supply wires found"
+  }
+  foreach box $boxes {
+    lassign $box layer_name x1 y1 x2 y2
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
+  }
+  return [llength $boxes]
+}
+
+proc ttr_clear_supply_sides {} {
+  set block [ord::get_db_block]
+  set wanted {}
+  foreach box [ttr_supply_side_boxes] {
+    dict set wanted $box 1
+  }
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL"} {
+      continue
+    }
+    set key [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $wanted $key]} {
+      odb::dbObstruction_destroy $obstruction
+      dict unset wanted $key
+      incr removed
+    }
+  }
+  if {[dict size $wanted] > 0} {
+    error "[dict size $wanted] supply-side obstructions not found"
+  }
+  return $removed
+}
+
+# sibling buffers of trunk nets
+# Buffers that hang on one trunk net with inputs less than a reach apart,
+# grouped transitively, one list of instances per group of two or more.
+proc ttr_trunk_sink_buffers {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      lappend buffers $inst
+    }
+  }
+  return $buffers
+}
+
+proc ttr_input_distance {first second} {
+  lassign [[$first findITerm A] getAvgXY] ok x1 y1
+  lassign [[$second findITerm A] getAvgXY] ok x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+proc ttr_sibling_groups {reach} {
+  set groups {}
+  foreach net [ttr_trunk_nets] {
+    set buffers [ttr_trunk_sink_buffers $net]
+    set group_of {}
+    foreach buffer $buffers {
+      dict set group_of $buffer $buffer
+    }
+    for {set i 0} {$i < [llength $buffers]} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $buffers]} {incr j} {
+        set first [lindex $buffers $i]
+        set second [lindex $buffers $j]
+        if {[ttr_input_distance $first $second] >= $reach} {
+          continue
+        }
+        set old [dict get $group_of $second]
+        set new [dict get $group_of $first]
+        if {$old eq $new} {
+          continue
+        }
+        dict for {buffer group} $group_of {
+          if {$group eq $old} {
+            dict set group_of $buffer $new
+          }
+        }
+      }
+    }
+    set members {}
+    dict for {buffer group} $group_of {
+      dict lappend members $group $buffer
+    }
+    dict for {group list} $members {
+      if {[llength $list] > 1} {
+        lappend groups $list
+      }
+    }
+  }
+  return $groups
+}
+
+# Groups whose buffers do not sit side by side in one row.
+proc ttr_scattered_groups {groups} {
+  set scattered 0
+  foreach group $groups {
+    set ys [lsort -unique [lmap buffer $group {lindex [$buffer getLocation] 1}]]
+    set width 0
+    set x1 ""
+    set x2 ""
+    foreach buffer $group {
+      set box [$buffer getBBox]
+      incr width [$box getDX]
+      set x1 [expr {$x1 eq "" ? [$box xMin] : min($x1, [$box xMin])}]
+      set x2 [expr {$x2 eq "" ? [$box xMax] : max($x2, [$box xMax])}]
+    }
+    if {[llength $ys] > 1 || $x2 - $x1 != $width} {
+      incr scattered
+    }
+  }
+  return $scattered
+}
+
+# Each group goes into the row of its member nearest the group's centre,
+# in order of x and centred on the group. Where the line would cover a
+# fixed cell, a blockage or a macro halo, or leave the row, it shifts by a
+# site at a time, up to 20 sites either way. The lined-up buffers are locked while the other
+# cells are legalized around them.
+proc ttr_line_up_siblings {groups} {
+  set block [ord::get_db_block]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {PLACED NONE UNPLACED}} {
+      set box [$inst getBBox]
+      set halo [$inst getHalo]
+      if {$halo eq "NULL"} {
+        lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lappend fixed [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+          [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+      }
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set lined {}
+  set count 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach buffer $group {
+      lassign [$buffer getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $group]}]
+    set centre_y [expr {$sum_y / [llength $group]}]
+    set anchor [lindex [lsort -integer -index 0 [lmap buffer $group {
+      lassign [$buffer getLocation] x y
+      list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $buffer
+    }]] 0 1]
+    lassign [$anchor getLocation] anchor_x anchor_y
+    set row ""
+    foreach candidate [$block getRows] {
+      set box [$candidate getBBox]
+      if {[$box yMin] == $anchor_y && [$box xMin] <= $anchor_x && [$box xMax] > $anchor_x} {
+        set row $candidate
+      }
+    }
+    if {$row eq ""} {
+      continue
+    }
+    set row_box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set height [[$row getSite] getHeight]
+    set ordered [lsort -integer -index 0 [lmap buffer $group {
+      list [lindex [$buffer getLocation] 0] $buffer
+    }]]
+    set width 0
+    foreach item $ordered {
+      incr width [[[lindex $item 1] getMaster] getWidth]
+    }
+    set start [expr {$centre_x - $width / 2}]
+    set start [expr {[$row_box xMin] + (($start - [$row_box xMin]) / $site) * $site}]
+    set placed 0
+    foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12 13 -13 14 -14 15 -15 16 -16 17 -17 18 -18 19 -19 20 -20} {
+      set x1 [expr {$start + $shift * $site}]
+      set x2 [expr {$x1 + $width}]
+      if {$x1 < [$row_box xMin] || $x2 > [$row_box xMax]} {
+        continue
+      }
+      set clear 1
+      foreach box $fixed {
+        lassign $box fx1 fy1 fx2 fy2
+        if {$fx1 < $x2 && $fx2 > $x1 && $fy1 < $anchor_y + $height && $fy2 > $anchor_y} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      continue
+    }
+    set x $x1
+    foreach item $ordered {
+      set buffer [lindex $item 1]
+      $buffer setOrient [$row getOrient]
+      $buffer setLocation $x $anchor_y
+      $buffer setPlacementStatus LOCKED
+      lappend lined $buffer
+      incr x [[$buffer getMaster] getWidth]
+    }
+    lappend fixed [list $x1 $anchor_y $x2 [expr {$anchor_y + $height}]]
+    incr count
+  }
+  ttr_apply_padding
+  detailed_placement
+  foreach buffer $lined {
+    $buffer setPlacementStatus PLACED
+  }
+  return $count
+}
