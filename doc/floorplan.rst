@@ -556,6 +556,20 @@ the pin and one gcell around it (``flow/trunks.tcl``). The rule report
 after the last ECO counts what is left below M6 in the routed wires: 58
 short jogs near the pin stacks in run 10, against 181 segments in run 08.
 
+Two causes of the trunk wire left below M6 are dealt with in the flow
+itself. Each M6 and M7 supply wire carries via stacks where it crosses the
+M5 and M8 straps, and the cut enclosures of those stacks close the next
+track on either side, so a trunk on such a track dives under every stack.
+From global routing to the last ECO both neighbouring tracks of every
+supply wire are obstructed over the wire's length, which costs about 4% of
+the M6 and M7 capacity, and the finish stage removes the obstructions
+again. The router also joins two buffers of one trunk net that sit a few
+um apart directly on M3 or M4. At the end of the tree stage the buffers of
+one trunk net whose inputs lie less than 5 um apart are lined up side by
+side in one row, so that such a link stays at their pins. On run 27's tree
+this lined up 180 groups of two to ten buffers, and 3 groups found no free
+stretch of row.
+
 Checks
 ------
 

@@ -641,27 +641,6 @@ dict for {head count} $stages {
 ttr_apply_padding
 detailed_placement
 
-# sibling buffers side by side
-# The detailed router joins two buffer inputs of one trunk net a few um
-# apart directly on M3 or M4 rather than taking each up to M6 and back. In
-# run 27 half the trunk segments below M6 were such links, 2 to 4 um long.
-# Buffers of one trunk net whose inputs are less than 5 um apart are lined
-# up side by side in one row, so that a link between two of them stays at
-# their pins.
-# Lines that come within 5 um of each other form one group and are lined
-# up again, three rounds at most.
-set sibling_reach [expr {round(5.0 * $dbu)}]
-set groups [ttr_sibling_groups $sibling_reach]
-for {set round 0} {$round < 3} {incr round} {
-  set scattered [lmap group $groups {expr {[ttr_scattered_groups [list $group]] ? $group : [continue]}}]
-  if {[llength $scattered] == 0} {
-    break
-  }
-  puts "[ttr_line_up_siblings $scattered] of [llength $scattered] groups of trunk sink buffers lined up"
-  set groups [ttr_sibling_groups $sibling_reach]
-}
-puts "[ttr_scattered_groups $groups] of [llength $groups] groups not side by side after legalization"
-
 # constraints with the tree
 # The port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1
@@ -684,6 +663,30 @@ repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 20
 ttr_apply_padding
 detailed_placement
 optimize_mirroring
+
+# sibling buffers side by side
+# The detailed router joins two buffer inputs of one trunk net a few um
+# apart directly on M3 or M4 rather than taking each up to M6 and back. In
+# run 27 half the trunk segments below M6 were such links, 2 to 4 um long.
+# Buffers of one trunk net whose inputs are less than 5 um apart are lined
+# up side by side in one row, so that a link between two of them stays at
+# their pins. This comes after the timing repair. Before it, the repair's
+# legalization left 47 of 205 groups apart, against 3 of 180 right after
+# the line-up.
+# Lines that come within 5 um of each other form one group and are lined
+# up again, three rounds at most.
+set sibling_reach [expr {round(5.0 * $dbu)}]
+set groups [ttr_sibling_groups $sibling_reach]
+for {set round 0} {$round < 3} {incr round} {
+  set scattered [lmap group $groups {expr {[ttr_scattered_groups [list $group]] ? $group : [continue]}}]
+  if {[llength $scattered] == 0} {
+    break
+  }
+  puts "[ttr_line_up_siblings $scattered] of [llength $scattered] groups of trunk sink buffers lined up"
+  set groups [ttr_sibling_groups $sibling_reach]
+}
+puts "[ttr_scattered_groups $groups] of [llength $groups] groups not side by side after legalization"
+
 check_placement -verbose
 global_connect
 

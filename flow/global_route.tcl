@@ -44,7 +44,7 @@ set_dont_use [delay_cells]
 # over the 320 ps slew limit at the slow corner, so the repair keeps a margin.
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
-detailed_placement
+ttr_legalize_around_clock_buffers
 global_route -end_incremental
 
 estimate_parasitics -global_routing
@@ -53,7 +53,7 @@ unset_dont_use [delay_cells]
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 20
 set_dont_use [delay_cells]
 global_route -start_incremental
-detailed_placement
+ttr_legalize_around_clock_buffers
 global_route -end_incremental
 
 # The hold buffers get wires only in the incremental route. In run 07 they
@@ -62,7 +62,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
 global_route -start_incremental
-detailed_placement
+ttr_legalize_around_clock_buffers
 global_route -end_incremental
 unset_dont_use [delay_cells]
 
@@ -71,7 +71,7 @@ unset_dont_use [delay_cells]
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 20
 global_route -start_incremental
-detailed_placement
+ttr_legalize_around_clock_buffers
 global_route -end_incremental
 
 # antennas

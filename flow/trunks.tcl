@@ -368,3 +368,19 @@ proc ttr_line_up_siblings {groups} {
   }
   return $count
 }
+
+# Legalization with the clock buffers held where they are, so that the
+# buffers lined up by the tree stage stay side by side.
+proc ttr_legalize_around_clock_buffers {} {
+  set held {}
+  foreach net [ttr_trunk_nets] {
+    foreach buffer [ttr_trunk_sink_buffers $net] {
+      $buffer setPlacementStatus LOCKED
+      lappend held $buffer
+    }
+  }
+  detailed_placement
+  foreach buffer $held {
+    $buffer setPlacementStatus PLACED
+  }
+}

@@ -190,7 +190,8 @@ compared, and the sign-off run ended with::
 
 It passed setup (+11.6 ps, against +5.3 ps in run 25), hold (+5.0 ps), the
 kit's DRC and LVS and its own routing check, so the router's one M2 marker
-shows in no sign-off check. Its figures are in ``runs/signoff.csv``. The own
-checks that ``make signoff`` runs after it had not ended when this record
-was written. The clock tree and rule figures above come from the same two
-scripts run by hand on the final database.
+shows in no sign-off check. Its figures are in ``runs/signoff.csv``. Of the own
+checks that ``make signoff`` runs after it, the rule report and the clock
+tree check failed with the figures above, and the session ended during the
+idle-power check, so the gating, SLVT, scan-shift, reset, floorplan and
+fault checks did not run on this layout.

@@ -50,10 +50,10 @@ fabric tree at 55.8 ps (`scripts/check_clock_tree.tcl` with the hold ECO's
 extraction). Its sign-off run also ended with SIGNOFF PASS, with setup at
 +11.6 ps and hold at +5.0 ps, and `runs/signoff.csv` now holds its figures.
 The hold ECO left one router marker, an M2 short between two signal nets,
-which the kit's DRC and the sign-off routing check do not show. Run 27's
-own checks in `make signoff` had not ended when this was written, and its
-clock tree and rule figures come from the same scripts run by hand on the
-final database. The trunk-layer rule still fails there (60 segments).
+which the kit's DRC and the sign-off routing check do not show. In run 27's
+`make signoff` the rule report and the clock tree check failed with these
+figures, and the session ended during the idle-power check, so the other
+own checks did not run on that layout. The trunk-layer rule still fails there (60 segments).
 
 | target | limit | measured | from |
 |---|---|---|---|
