@@ -66,8 +66,9 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 # cells at the markers moved
 # In run 27 an M2 short between src_addr_c17[4] and net9651 stayed through
 # three routes of both nets and their neighbours. A cell with a pin on a
-# marker net within 1 um of a marker that is still left moves two sites
-# east, and the legalizer and the router take it from there, twice at most.
+# marker net within 1 um of a marker that is still left moves to the
+# nearest free stretch of row at least two sites away, and its nets are
+# routed again, twice at most.
 for {set pass 1} {$pass <= 2} {incr pass} {
   set cells [ttr_cells_at_markers $report_dir/route_drc.rpt 1.0]
   if {[llength $cells] == 0} {
@@ -76,11 +77,10 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   set marker_nets [ttr_marker_nets $report_dir/route_drc.rpt]
   file rename -force $report_dir/route_drc.rpt $report_dir/route_drc_move$pass.rpt
   set before [ttr_eco_snapshot]
-  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   foreach inst $cells {
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + 2 * $site_width}] $y
-    puts "[$inst getName] moved two sites east, off a router marker"
+    lassign [ttr_move_to_free_spot $inst] x y
+    puts [format "%s moved to %.3f %.3f, off a router marker" [$inst getName] \
+      [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]]
   }
   global_route -start_incremental
   ttr_eco_reroute $before $report_dir $marker_nets

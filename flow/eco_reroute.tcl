@@ -224,6 +224,71 @@ proc ttr_cells_at_markers {report margin} {
   return [dict keys $cells]
 }
 
+# A free stretch of row for a cell at least two sites from where it is,
+# with a free site on either side, in its own row or the rows next to it.
+# The legalizer leaves a cell that is moved onto another alone (hold9668
+# onto hold13470 in run 29's trial of this step), so the spot is found here.
+proc ttr_move_to_free_spot {inst} {
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set reach [expr {round(20.0 * [$block getDefUnits])}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {abs([$box yMin] - $y) <= [$box dy] && [$box xMin] < $x + $reach && [$box xMax] > $x - $reach} {
+      lappend rows $row
+    }
+  }
+  set taken {}
+  foreach other [$block getInsts] {
+    set box [$other getBBox]
+    if {$other eq $inst || [$box xMax] < $x - $reach || [$box xMin] > $x + $reach
+        || [$box yMax] < $y - $reach || [$box yMin] > $y + $reach} {
+      continue
+    }
+    set halo [$other getHalo]
+    if {$halo eq "NULL"} {
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lappend taken [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+        [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  for {set step 2} {$step <= 60} {incr step} {
+    foreach sign {1 -1} {
+      foreach item [lsort -integer -index 0 [lmap row $rows {list [expr {abs([[$row getBBox] yMin] - $y)}] $row}]] {
+        set row [lindex $item 1]
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set new_x [expr {$x + $sign * $step * $site}]
+        set new_y [$box yMin]
+        if {$new_x - $site < [$box xMin] || $new_x + $width + $site > [$box xMax]} {
+          continue
+        }
+        set free 1
+        foreach item $taken {
+          lassign $item x1 y1 x2 y2
+          if {$x1 < $new_x + $width + $site && $x2 > $new_x - $site && $y1 < $new_y + [$box dy] && $y2 > $new_y} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          $inst setOrient [$row getOrient]
+          $inst setLocation $new_x $new_y
+          return [list $new_x $new_y]
+        }
+      }
+    }
+  }
+  error "no free spot within 60 sites of [$inst getName]"
+}
+
 # Guides over the box of a net's pins, 2 um wider on every side, on M1 to M5.
 proc ttr_guides_over_pins {net} {
   set block [ord::get_db_block]
