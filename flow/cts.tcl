@@ -665,16 +665,16 @@ detailed_placement
 optimize_mirroring
 
 # sibling buffers side by side
-# The detailed router joins two pins of one trunk net that sit a few um
+# The detailed router joins two buffer inputs of one trunk net a few um
 # apart directly on M3 or M4 rather than taking each up to M6 and back. In
-# run 27 half the trunk segments below M6 were links between two leaf
-# buffers, and in run 29 most of the rest joined a branch buffer's output
-# to one of its own leaf buffers. Buffers whose pins on one trunk net lie
-# 2 to 5 um apart are lined up side by side in one row, so that a link
-# between them stays at their pins. This comes after the timing repair,
-# whose legalization had left 47 of 205 groups apart again in run 29's
-# first attempt. Lines that come within 5 um of each other form one group
-# and are lined up again, three rounds at most.
+# run 27 half the trunk segments below M6 were such links, 2 to 4 um long.
+# Buffers of one trunk net whose inputs are less than 5 um apart are lined
+# up side by side in one row, so that a link between two of them stays at
+# their pins. This comes after the timing repair. Before it, the repair's
+# legalization left 47 of 205 groups apart, against 3 of 180 right after
+# the line-up.
+# Lines that come within 5 um of each other form one group and are lined
+# up again, three rounds at most.
 set sibling_reach [expr {round(5.0 * $dbu)}]
 set groups [ttr_sibling_groups $sibling_reach]
 for {set round 0} {$round < 3} {incr round} {
@@ -682,7 +682,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {[llength $scattered] == 0} {
     break
   }
-  puts "[ttr_line_up_siblings $scattered] of [llength $scattered] groups of trunk net buffers lined up"
+  puts "[ttr_line_up_siblings $scattered] of [llength $scattered] groups of trunk sink buffers lined up"
   set groups [ttr_sibling_groups $sibling_reach]
 }
 puts "[ttr_scattered_groups $groups] of [llength $groups] groups not side by side after legalization"

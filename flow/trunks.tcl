@@ -182,10 +182,8 @@ proc ttr_clear_supply_sides {} {
 }
 
 # sibling buffers of trunk nets
-# Buffers whose pins on one trunk net (the driver's output and the sinks'
-# inputs) lie between 2 um and a reach apart, grouped transitively over
-# all trunk nets, one list of instances per group of two or more. Pins
-# already within 2 um of each other need no move.
+# Buffers that hang on one trunk net with inputs less than a reach apart,
+# grouped transitively, one list of instances per group of two or more.
 proc ttr_trunk_sink_buffers {net} {
   set buffers {}
   foreach iterm [$net getITerms] {
@@ -198,59 +196,50 @@ proc ttr_trunk_sink_buffers {net} {
   return $buffers
 }
 
-proc ttr_trunk_buffer_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      lappend pins $iterm
-    }
-  }
-  return $pins
-}
-
-proc ttr_pin_distance {first second} {
-  lassign [$first getAvgXY] ok x1 y1
-  lassign [$second getAvgXY] ok x2 y2
+proc ttr_input_distance {first second} {
+  lassign [[$first findITerm A] getAvgXY] ok x1 y1
+  lassign [[$second findITerm A] getAvgXY] ok x2 y2
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
 proc ttr_sibling_groups {reach} {
-  set near [expr {round(2.0 * [[ord::get_db_block] getDefUnits])}]
-  set group_of {}
+  set groups {}
   foreach net [ttr_trunk_nets] {
-    set pins [ttr_trunk_buffer_pins $net]
-    for {set i 0} {$i < [llength $pins]} {incr i} {
-      for {set j [expr {$i + 1}]} {$j < [llength $pins]} {incr j} {
-        set distance [ttr_pin_distance [lindex $pins $i] [lindex $pins $j]]
-        if {$distance <= $near || $distance >= $reach} {
+    set buffers [ttr_trunk_sink_buffers $net]
+    set group_of {}
+    foreach buffer $buffers {
+      dict set group_of $buffer $buffer
+    }
+    for {set i 0} {$i < [llength $buffers]} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $buffers]} {incr j} {
+        set first [lindex $buffers $i]
+        set second [lindex $buffers $j]
+        if {[ttr_input_distance $first $second] >= $reach} {
           continue
-        }
-        set first [[lindex $pins $i] getInst]
-        set second [[lindex $pins $j] getInst]
-        foreach inst [list $first $second] {
-          if {![dict exists $group_of $inst]} {
-            dict set group_of $inst $inst
-          }
         }
         set old [dict get $group_of $second]
         set new [dict get $group_of $first]
         if {$old eq $new} {
           continue
         }
-        dict for {inst group} $group_of {
+        dict for {buffer group} $group_of {
           if {$group eq $old} {
-            dict set group_of $inst $new
+            dict set group_of $buffer $new
           }
         }
       }
     }
+    set members {}
+    dict for {buffer group} $group_of {
+      dict lappend members $group $buffer
+    }
+    dict for {group list} $members {
+      if {[llength $list] > 1} {
+        lappend groups $list
+      }
+    }
   }
-  set members {}
-  dict for {inst group} $group_of {
-    dict lappend members $group $inst
-  }
-  return [dict values $members]
+  return $groups
 }
 
 # Groups whose buffers do not sit side by side in one row.
