@@ -564,11 +564,12 @@ From global routing to the last ECO both neighbouring tracks of every
 supply wire are obstructed over the wire's length, which costs about 4% of
 the M6 and M7 capacity, and the finish stage removes the obstructions
 again. The router also joins two buffers of one trunk net that sit a few
-um apart directly on M3 or M4. At the end of the tree stage the buffers of
-one trunk net whose inputs lie less than 5 um apart are lined up side by
-side in one row, so that such a link stays at their pins. On run 27's tree
-this lined up 180 groups of two to ten buffers, and 3 groups found no free
-stretch of row.
+um apart directly on M3 or M4. At the end of the tree stage, after its timing
+repair, the buffers of one trunk net whose inputs lie less than 5 um apart
+are lined up side by side in one row, so that such a link stays at their
+pins, and the global-route stage legalizes with them held in place. In run
+29 this lined up 202 of 204 groups (609 buffers, at most 13 in one group),
+and the other 2 found no free stretch of row near them.
 
 Checks
 ------
