@@ -157,3 +157,46 @@ tunnel macros, as run 27's analysis found for its neighbour (see the
 README's open items). Whether the obstructions beside the supply wires
 lengthened it was not checked. The tree stage still builds this 67 um trunk net, and the
 next tree stage has to keep such nets short or route them straight.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run`` on the final layout, from the clone under the checkout, so
+the lock was compared::
+
+    SIGNOFF PASS ttr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup closed at +14.3 ps and hold at +4.6 ps (run 27: +11.6 and +5.0 ps).
+The core port registers were within 26.4 ps of their mean at SS (limit
+47.1 ps), the clock pins' slew at most 23.4 ps at the typical corner, the
+worst signal slew 314.0 ps (``req_data[39]/SI``, limit 320 ps), and the IR
+drop 0.84% on VDD and 1.34% on VSS. The kit's DRC and LVS and the routing
+check passed. The record check compared the run's figures with run 27's
+in ``runs/signoff.csv`` and passed, and the file was not rewritten.
+
+The own checks were also run by hand with the Makefile's commands, on the
+same database in a clone of b39ebb6, while the sign-off ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - rules
+     - fail: 20 trunk segments below M6; padding and reserved tracks held
+   * - clock tree
+     - fail: core skew 88.9 ps at SS and 71.6 ps at FF, insertion 376.1 ps
+   * - idle power
+     - pass: 3.3% of full load (1.379 of 41.701 mW, standard cells, SS)
+   * - gated share
+     - pass: 15,283 of 15,386 core flops, 99.3%
+   * - SLVT share
+     - pass: 4.3% of 68,413 cells
+   * - scan shift
+     - pass: 16 chains
+   * - reset check
+     - pass
+   * - floorplan
+     - pass: 25 checks
+   * - faults
+     - pass: every check failed on its damaged input

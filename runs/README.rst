@@ -289,3 +289,23 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - 0
      - -
      - 49,065
+   * - 29 trunk rule measures, clean rebuild
+     - 526f14e, flow b39ebb6 (empty build folder; tree stage on)
+     - GDS, hand-off views, whole sign-off (SIGNOFF PASS)
+     - 68,413 final
+     - +14.3 at sign-off
+     - 0
+     - +4.6 at sign-off
+     - 0
+     - 0 router markers after the hold ECO; kit DRC and LVS clean
+     - 49,065
+   * - 30 trunk driver in the line-up (trial)
+     - 526f14e, flow bbc6dc2 (placement from run 29)
+     - detailed route
+     - -
+     - 0.0 at global route
+     - 0
+     - +5.1 at global route
+     - 0
+     - 0 router markers
+     - 49,065

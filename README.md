@@ -13,70 +13,67 @@ block of about 61,000 cells and twelve SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed database of run 25 after both ECO stages and
-before fill, drawn by the two commands of `make picture-routed`: standard cells in blue, the
-SRAM macros in red. The stream enters on the west, the tunnel table fills
-the east half, and the channels between the macro pairs carry the compare
-logic.
+The picture is the routed database of run 29 after both ECO stages and
+before fill, drawn by the two commands of `make picture-routed`: standard
+cells in blue, the SRAM macros in red. The stream enters on the west, the
+tunnel table fills the east half, and the channels between the macro pairs
+carry the compare logic.
 
-**Status.** `signoff run` passes, and `make signoff` has now run in one
-piece from a clean checkout: run 26 (`runs/26-clean-rebuild.rst`) built
-commit 3e8174b from an empty build folder to GDS, the hand-off views, the
-whole sign-off and the own checks, and ended with
+**Status.** The block is not signed off as a whole. `signoff run` passes
+on the routed layout, but two of the project's own checks fail: the clock
+tree's skew and insertion targets, and the trunk-layer rule. Both misses
+stand in `signoff/pending` with their figures, so `make signoff` fails.
 
-    SIGNOFF PASS ttr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+The latest full pass is run 29 (`runs/29-trunk-measures.rst`). `make
+signoff` built it in a clean clone under the checkout from an empty build
+folder, through GDS, the hand-off views, the whole sign-off and the own
+checks. Its synthesis to placement ran at f93ca1a, and the rest at 776ce03
+and, from the first ECO on, b39ebb6, whose changes touch no earlier
+stage. Its placement database is byte for byte the one run 27 took from run 20. It ended with
 
-Its final DEF and netlist are byte for byte those of run 25
-(`runs/25-gate-buffers-in-tree.rst`), which had taken its stages up to
-placement from an earlier build, so the figures below are run 25's and
-run 26's alike. The block is still not signed off as a whole, because two of
-the project's own checks fail on that layout: the clock tree's skew and
-insertion targets, and the trunk-layer rule (63 segments below M6).
-`make signoff` therefore fails, and both misses stand in `signoff/pending`.
-The layout is the frozen RTL (526f14e) with the flow of commit f843600. The
-sign-off passed setup (+5.3 ps), hold (+5.0 ps), the port registers of both
-clocks, slew and capacitance, the clock-pin slew, routing (0 router
-markers), DRC, LVS, IR drop and power, in both modes and at every corner.
-Both runs ran from a clone under the checkout, so the lock was compared.
+    SIGNOFF PASS ttr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The clock-tree stage of the current commit is newer than that layout. It
-puts the clock root at the pin, builds trees only below the root gates and
-balances the sections with buffer stages (`flow/cts.tcl`, 983118b), so a
-`make signoff` of the current commit builds that flow and not run 26's.
-Run 27 (`runs/27-root-at-pin.rst`) took it from run 20's placement to GDS. Its
-final layout reads a core skew of 72.0 ps at SS and 56.8 ps at FF and an
-insertion delay of 360.1 ps, against 81.8 ps, 64.5 ps and 397.7 ps, with the
-fabric tree at 55.8 ps (`scripts/check_clock_tree.tcl` with the hold ECO's
-extraction). Its sign-off run also ended with SIGNOFF PASS, with setup at
-+11.6 ps and hold at +5.0 ps, and `runs/signoff.csv` now holds its figures.
-The hold ECO left one router marker, an M2 short between two signal nets,
-which the kit's DRC and the sign-off routing check do not show. In run 27's
-`make signoff` the rule report and the clock tree check failed with these
-figures, and the session ended during the idle-power check, so the other
-own checks did not run on that layout. The trunk-layer rule still fails there (60 segments).
+with setup at +14.3 ps and hold at +4.6 ps in both modes and at every
+corner, and the record check found its figures in line with run 27's in
+`runs/signoff.csv`. Of the nine own checks, the rule report and the clock
+tree check fail, and idle power, the gated share, the SLVT share, scan
+shift, the reset check, the floorplan check and the fault check pass.
+These results come from the Makefile's commands run by hand on the final
+database while the sign-off ran, and `make signoff` then ran them again
+after it.
+
+Run 29 obstructs the tracks beside the M6 and M7 supply wires from global
+route to the last ECO and lines up the buffers of one trunk net that sit 2
+to 5 um apart. The trunk segments below M6 fell from 60 (run 27) to 20, and
+the hold ECO left no router marker. The clock tree came out worse than run
+27's: 88.9 ps of skew at SS and 71.6 ps at FF, and 376.1 ps of insertion
+delay, with the register file's far branch latest again. The flow of the
+current commit is run 29's. A trial that lined up each trunk net's driver
+with its buffers as well (run 30, `runs/30-driver-line-up.rst`) left as
+many trunk segments below M6 at the detailed route, and was taken out again.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV, 28 ps uncertainty | 941.176 ps, WNS >= 0 | met, +5.3 ps | run 25 sign-off |
-| hold at SS and FF, both modes | met | met at every corner in both modes, +5.0 ps | run 25 sign-off |
-| fabric clock, 60 ps uncertainty | 2 ns | setup and hold met; port registers within 29.8 ps of their mean (limit 100 ps) | run 25 sign-off |
-| core clock port registers against the mean arrival | 47.1 ps | met: 23.1 ps at SS, 20.5 ps at TT, 18.8 ps at FF | run 25 sign-off |
-| scan shift at 100 MHz | met | setup and hold met; all 16 chains shift correctly in simulation of the final netlist with ideal clocks | run 25 sign-off and `scripts/scan_shift.sh` |
+| core clock at SS, 0.63 V, 100 C, OCV, 28 ps uncertainty | 941.176 ps, WNS >= 0 | met, +14.3 ps | run 29 sign-off |
+| hold at SS and FF, both modes | met | met at every corner in both modes, +4.6 ps | run 29 sign-off |
+| fabric clock, 60 ps uncertainty | 2 ns | setup and hold met; port registers within 48.0 ps of their mean (limit 100 ps) | run 29 sign-off |
+| core clock port registers against the mean arrival | 47.1 ps | met: 26.4 ps at SS, 22.9 ps at TT, 22.0 ps at FF | run 29 sign-off |
+| scan shift at 100 MHz | met | setup and hold met; all 16 chains shift correctly in simulation of the final netlist with ideal clocks | run 29 sign-off and `scripts/scan_shift.sh` |
 | packet rate | 531 Mpps | 531.25 Mpps | bench `workload` at 526f14e |
 | last header beat to `desc_valid` | 26 cycles | 21 (20 for two-beat packets) | bench `workload` at 526f14e |
 | outline | 1.4:1 at 46% | 262.224 x 187.110 um core, 1.401, 46.02% | run 05 floorplan |
-| pin edges, macro orientation, chains | plan | all floorplan and scan checks pass | run 25, `flow/check_floorplan.tcl` |
-| signal layers | M1 to M7 | M2 to M7 | run 25 sign-off |
-| static IR drop per rail | 2.5% | 0.84% on VDD, 1.34% on VSS with the specification's macro powers (estimate: typical-only SRAM views) | run 25 sign-off |
-| slew and capacitance | 320 ps | met at every corner, 314.1 ps at worst (`req_data[239]/SI`, SS) | run 25 sign-off |
-| slew at every clock pin, typical corner | 60 ps | met, 32.0 ps at most | run 25 sign-off |
-| clock skew and insertion (the specification's own targets) | core 60 ps skew, 300 ps insertion; fabric 80 ps skew | core 81.8 ps at SS, 64.5 ps at FF, 397.7 ps, with the latest registers in the register file's and tunnel table's trees; fabric 48.6 ps at SS | run 25, `scripts/check_clock_tree.tcl` |
-| SLVT share | 28% of cells | 4.4% of 67,182 cells | run 25, `scripts/slvt_share.py` |
-| idle power / full load | 15% | 3.5% (1.475 of 41.708 mW, standard cells, SS) | run 25, `scripts/idle_power.sh` |
-| core flops behind clock gates | 90% | 99.3% (15,283 of 15,386) | run 25, `scripts/gated_share.py` |
-| three manufacturability rules after the last ECO | held | padding and reserved tracks held; 63 clock trunk segments below M6 more than 2 um from a pin (55.1 um, against 9,979 um on M6 and M7) | run 25, `scripts/check_rules.tcl` |
-| DRC, LVS, routing | clean | kit DRC and LVS clean; router rule check clean; 0 markers in the detailed router's own report after the hold ECO | run 25 sign-off and hold ECO |
-| no control output unknown after reset | met | met in Icarus from an all-unknown start | run 25, `scripts/reset_x_check.sh` |
+| pin edges, macro orientation, chains | plan | all 25 floorplan and scan checks pass | run 29, `flow/check_floorplan.tcl` |
+| signal layers | M1 to M7 | M2 to M7 | run 29 sign-off |
+| static IR drop per rail | 2.5% | 0.84% on VDD, 1.34% on VSS with the specification's macro powers (estimate: typical-only SRAM views) | run 29 sign-off |
+| slew and capacitance | 320 ps | met at every corner, 314.0 ps at worst (`req_data[39]/SI`, SS) | run 29 sign-off |
+| slew at every clock pin, typical corner | 60 ps | met, 23.4 ps at most | run 29 sign-off |
+| clock skew and insertion (the specification's own targets) | core 60 ps skew, 300 ps insertion; fabric 80 ps skew | not met: core 88.9 ps at SS, 71.6 ps at FF, 376.1 ps, with the latest registers behind the register file's far east branch (best: 72.0 ps, 56.8 ps and 360.1 ps in run 27); fabric 75.8 ps at SS | run 29, `scripts/check_clock_tree.tcl` |
+| SLVT share | 28% of cells | 4.3% of 68,413 cells | run 29, `scripts/slvt_share.py` |
+| idle power / full load | 15% | 3.3% (1.379 of 41.701 mW, standard cells, SS) | run 29, `scripts/idle_power.sh` |
+| core flops behind clock gates | 90% | 99.3% (15,283 of 15,386) | run 29, `scripts/gated_share.py` |
+| three manufacturability rules after the last ECO | held | padding and reserved tracks held; trunk layers not met: 20 clock trunk segments below M6 more than 2 um from a pin (26.3 um, against 8,816 um on M6 and M7) | run 29, `scripts/check_rules.tcl` |
+| DRC, LVS, routing | clean | kit DRC and LVS clean; router rule check clean; 0 markers in the detailed router's own report after the hold ECO | run 29 sign-off and hold ECO |
+| no control output unknown after reset | met | met in Icarus from an all-unknown start | run 29, `scripts/reset_x_check.sh` |
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -100,50 +97,55 @@ static IR drop, parasitics, the constraints and exceptions, setup and hold
 in every mode and at every corner, slew and capacitance, the clock-pin
 slew, the port budgets, the port registers of both clocks, the SLVT and
 gated shares, idle power, scan shift and the four-state reset check. CI
-passed 15 of 15 steps through `.ci/run` in a clean clone of 5f703eb in
-22.9 minutes, while run 27's ECO stages shared the machine. The commits
-after it change only the documents, the run records and the pending list.
+passed 15 of 15 steps through `.ci/run` in a clean clone of 776ce03 in
+24.4 minutes, while run 29's tree stage and global route shared the
+machine. The commits after it change the hold ECO's scripts, which CI does
+not run, add and take out again one tree-stage change (bbc6dc2, reverted
+in 07adcee), and change the documents, the run records and the pending
+list.
 
 Open (the clock tree and trunk-layer misses stand in `signoff/pending` with
 their figures):
 
 - The clock tree's own targets (the specification's, not the command's):
   core skew 60 ps and insertion 300 ps. Runs 25 and 26 read 81.8 ps at SS
-  and 64.5 ps at FF, and 397.7 ps. There the register file's tree (317.7 to
-  397.7 ps) and the tunnel table's (344.1 to 392.9 ps) held the latest clock
-  pins, behind a branch net of seven leaf buffers over 74 um and a branch
-  net that drove fourteen buffers. The tree stage of 983118b (run 27) takes
-  the tree builder's two levels out between the pin and the gates, balances
-  the sections with buffer stages, hangs the macro buffers before the
-  splits and deals leaf buffers to the nearest branch buffer. Run 27's
-  final layout read 72.0 ps at SS, 56.8 ps at FF (met) and 360.1 ps, with
-  every section but the register file within 19.6 to 35.5 ps. The register file's
-  registers in the east half (`command_data`, `result_data`) still come
-  last, behind a branch buffer near the core centre that drives five
-  buffers up to 60 um away. The routed sections' means also spread from
-  305.9 to 328.1 ps, the three front sections earliest, where the tree
-  stage's estimate had put them within 12 ps of each other. Every routed tree has missed the insertion target, in
-  three different structures (runs 24, 25 and 27): the latest register
-  sits eight or nine cell stages below the pin, and the root gates'
-  outputs switch at about 112 ps. The fabric tree meets its 80 ps (48.6 ps in run 25,
-  55.8 ps in run 27).
-- Clock trunk layers: 63 trunk segments below M6 more than 2 um from a
-  pin in runs 25 and 26, 55.1 um in all (64 and 58.5 um in run 24, 181 in
-  run 08). Run 28 (`runs/28-trunk-dives.rst`) found two causes. 43 short
-  dives (7.5 um) pass under the grid's via stacks, whose cut enclosures
-  close the M6 and M7 tracks beside each supply wire, and 20 longer
-  segments (47.5 um) join two leaf buffers of one branch net, about 3 um
-  apart, directly on M3 or M4. Obstructing the tracks beside the supply
-  wires cost 4% of M6 and M7 capacity at global route without overflow,
-  but its routing trial crashed before writing its result, and no change
-  was made to the flow. Earlier attempts moved the trunk guides to M6 and
-  M7 (run 09, in the flow) and routed the trunks first under temporary
-  obstructions (run 22, a trial, 33 left).
-- Run 27's hold ECO ended with one router marker after its three routing
-  passes, a short on M2 between `u_back.u_key_builder.src_addr_c17[4]` and
-  a repair buffer's net at (129.07, 120.80). The stage writes its database
-  with the marker, and nothing in the flow repairs it afterwards. The kit's
-  DRC and the sign-off routing check passed on that layout.
+  and 64.5 ps at FF, and 397.7 ps. Run 27's tree stage (root buffer at the
+  pin, sections balanced with buffer stages, leaves dealt to the nearest
+  branch buffer) read 72.0 ps at SS, 56.8 ps at FF and 360.1 ps, and run
+  29, the same tree stage with the trunk buffers lined up, 88.9 ps,
+  71.6 ps and 376.1 ps. In both the register file's registers in the east
+  half (`command_data`, `result_data`) come last while every other
+  section stays within 20 to 36 ps. The cause lies in the routed trunks of
+  that branch. On run 27's layout the global route takes one of its trunk
+  nets from near the core centre down to the channel between the two
+  ways, east along it and back up the channel between the tunnel macros,
+  so that a buffer 31.7 um from its driver hangs on about 86 um of M6 and
+  M7 and sees 105 ps of slew where the nearest one sees 36 ps. The tree
+  stage's estimate, on Steiner wires, does not show this, and the global
+  route's does (361.9 ps at most on run 29's tree). A global route with
+  the Prim-Dijkstra weight at 1.0 on the trunk nets only moved that to
+  354.7 ps. Every routed tree has missed the insertion target, in three
+  different structures (runs 24, 25 and 27), and the skew target in runs
+  24 to 29. The fabric tree meets its 80 ps (48.6 ps in run 25, 75.8 ps in
+  run 29).
+- Clock trunk layers: 20 trunk segments below M6 more than 2 um from a pin
+  in run 29, against 60 in run 27 and 63 in runs 25 and 26. Run 28 found
+  two causes, dives under the grid's via stacks beside the M6 and M7
+  supply wires and direct M3 or M4 links between leaf buffers a few um
+  apart, and run 29 puts a measure against each into the flow. What is
+  left are links from a branch buffer's output to one of its own leaf
+  buffers in another row (most of the 10 longer segments) and short jogs
+  to M5 where a trunk steps between two M6 tracks across a reserved
+  track (9 segments, 0.04 to 0.45 um). Lining up the driver with its
+  buffers as well (run 30) took the longer links at the detailed route
+  from 10 to 7 but the jogs from 9 to 14, 21 segments against 19, so the
+  jogs across reserved tracks are now the larger part. They would need the
+  router kept off M5 for trunk nets, or the M6 tracks that a trunk uses
+  kept on one side of a reserved track.
+- The hold ECO moves a cell off a router marker that two reroutes left and
+  routes its nets again. It cleared run 27's last marker in a trial on
+  that database, and in run 29 the reroutes alone ended at 0 markers, so
+  the step has not yet run inside a full pass.
 - The first ECO still puts a BUFx4 beside a root gate whose output slew is
   over 150 ps, and it would time that gate's net without its wire, because
   the routed SPEF names the gate as the net's driver. In run 24 its repair
@@ -218,4 +220,7 @@ for the clock tree, 27 for global route, 53 for detailed route, 35 for the
 extraction and first ECO, 32 for the hold ECO, 6 for fill and GDS, 11 for
 the hand-off views, 48 for sign-off and 43 for the own checks, with a second
 run sharing the machine. An ECO stage that the router stops (DRT-1231) runs
-again in a new session, which adds about 20 minutes each time.
+again in a new session, which adds about 20 minutes each time. In run 29
+the first ECO stopped twice and took 76 minutes, and the tree stage took
+7.5, global route 27 and detailed route 56 minutes, the hold ECO 31 and
+the hand-off views 8.
