@@ -24,9 +24,10 @@ The first attempt lined the buffers up before the timing repair. Right
 after the line-up 3 of 180 groups were apart, and after the repair's
 legalization 47 of 205. That attempt was stopped at the global route, and
 the line-up was moved behind the repair. ``make signoff`` then went on in
-the same build folder from the tree stage (commit 776ce03). The stages
-before it have the same inputs in both commits, and ``4_place.odb`` is byte
-for byte run 27's.
+the same build folder from the tree stage (commit 776ce03), and the ECO
+stages ran at b39ebb6, which was pulled into the clone while the detailed
+route ran. No stage's inputs differ between the commit it ran at and
+b39ebb6, and ``4_place.odb`` is byte for byte run 27's.
 
 Tree stage
 ----------
@@ -38,8 +39,11 @@ Tree stage
     4 of 6 groups of trunk sink buffers lined up
     2 of 204 groups not side by side after legalization
 
-Timing after the tree's repair was WNS 0.0 ps with hold +6.2 ps (run 27:
-0.0 and +7.6 ps before its own line-up step existed).
+Up to the timing repair the stage is run 27's, and it read the same WNS
+of -105.4 ps before the repair, with the same stages in front of the
+sections (free-running registers 7, key builder 4, class lookup 3, tunnel
+table, shifter and walker 1) and 349 leaf buffers dealt again in 41 groups.
+After the repair it read WNS 0.0 ps and hold +6.2 ps.
 
 Global and detailed route
 -------------------------

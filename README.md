@@ -27,9 +27,13 @@ stand in `signoff/pending` with their figures, so `make signoff` fails.
 The latest full pass is run 29 (`runs/29-trunk-measures.rst`). `make
 signoff` built it in a clean clone under the checkout from an empty build
 folder, through GDS, the hand-off views, the whole sign-off and the own
-checks. Its synthesis to placement ran at f93ca1a, and the rest at 776ce03
-and, from the first ECO on, b39ebb6, whose changes touch no earlier
-stage. Its placement database is byte for byte the one run 27 took from run 20. It ended with
+checks. It was stopped once, in its first global route, after a change to
+the tree stage, and started again in the same folder, where it rebuilt
+from the tree stage on. Synthesis to placement ran at f93ca1a, the tree
+stage and routing at 776ce03, and the ECO stages on at b39ebb6, and none
+of these commits changes an input of an earlier stage. Its placement
+database is byte for byte the one run 27 took from run 20. Run 26 remains
+the pass that ran in one piece, with run 25's flow. Run 29 ended with
 
     SIGNOFF PASS ttr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
