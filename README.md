@@ -126,11 +126,12 @@ their figures):
   so that a buffer 31.7 um from its driver hangs on about 86 um of M6 and
   M7 and sees 105 ps of slew where the nearest one sees 36 ps. The tree
   stage's estimate, on Steiner wires, does not show this, and the global
-  route's does (361.9 ps at most on run 29's tree). A global route with
+  route's does (361.9 ps at most on the tree of run 29's first
+  attempt). A global route with
   the Prim-Dijkstra weight at 1.0 on the trunk nets only moved that to
   354.7 ps. Every routed tree has missed the insertion target, in three
   different structures (runs 24, 25 and 27), and the skew target in runs
-  24 to 29. The fabric tree meets its 80 ps (48.6 ps in run 25, 75.8 ps in
+  24, 25, 27 and 29. The fabric tree meets its 80 ps (48.6 ps in run 25, 75.8 ps in
   run 29).
 - Clock trunk layers: 20 trunk segments below M6 more than 2 um from a pin
   in run 29, against 60 in run 27 and 63 in runs 25 and 26. Run 28 found
