@@ -178,8 +178,13 @@ drop 0.84% on VDD and 1.34% on VSS. The kit's DRC and LVS and the routing
 check passed. The record check compared the run's figures with run 27's
 in ``runs/signoff.csv`` and passed, and the file was not rewritten.
 
-The own checks were also run by hand with the Makefile's commands, on the
-same database in a clone of b39ebb6, while the sign-off ran:
+``make signoff`` then ran the nine own checks and ended with::
+
+    2 of 9 own checks and the sign-off run failed
+
+The same checks were also run by hand with the Makefile's commands, on the
+same database in a clone of b39ebb6, while the sign-off ran, with the same
+verdicts:
 
 .. list-table::
    :header-rows: 1

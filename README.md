@@ -42,9 +42,11 @@ corner, and the record check found its figures in line with run 27's in
 `runs/signoff.csv`. Of the nine own checks, the rule report and the clock
 tree check fail, and idle power, the gated share, the SLVT share, scan
 shift, the reset check, the floorplan check and the fault check pass.
-These results come from the Makefile's commands run by hand on the final
-database while the sign-off ran, and `make signoff` then ran them again
-after it.
+`make signoff` ran them after the sign-off and
+ended with "2 of 9 own checks and the sign-off run failed", so it exits
+with an error. The same commands run by hand on that database while the
+sign-off ran gave the same verdicts. From the restart at the tree stage to
+its end `make signoff` took 4 hours 40 minutes.
 
 Run 29 obstructs the tracks beside the M6 and M7 supply wires from global
 route to the last ECO and lines up the buffers of one trunk net that sit 2
