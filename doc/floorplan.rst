@@ -571,6 +571,21 @@ pins, and the global-route stage legalizes with them held in place. In run
 29 this lined up 202 of 204 groups (609 buffers, at most 13 in one group),
 and the other 2 found no free stretch of row near them.
 
+What the detailed route still leaves below M6 is repaired in the hold ECO
+(``flow/trunk_repair.tcl``), with the rule report's own measure: a trunk
+segment below M6 counts when it lies more than 2 um from every pin of its
+net. Most of run 29's were links from a branch buffer to one of its leaf
+buffers 2 to 4 um away in another row. For each such link the leaf buffer
+moves to the nearest free place where its input pin comes within 2 um of
+the driver's output pin, mirrored if that brings the pins closer, and its
+nets are routed again. The rest were steps to M5 between two M6 tracks or
+short runs on M5 where M7 is taken by other nets, such as the way 1 read
+data that climbs through the tunnel table's column at x = 167 um. Those
+nets are routed again with their layer obstructed on every free track
+within 1 um of the old segment, so that the step has to be made on M7, and
+the obstructions are removed after the route. The stage repeats this twice
+at most.
+
 Checks
 ------
 

@@ -4,6 +4,7 @@ source flow/rules.tcl
 source flow/repair.tcl
 source flow/trunks.tcl
 source flow/eco_reroute.tcl
+source flow/trunk_repair.tcl
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/ttr"}]
 set report_dir $build_dir/reports/eco_hold
@@ -42,7 +43,19 @@ repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 5
 # router markers of the first ECO
 set marker_nets [ttr_marker_nets $build_dir/reports/eco/route_drc.rpt]
 puts "[llength $marker_nets] signal nets at the first ECO's router markers"
-ttr_eco_reroute $before $report_dir $marker_nets
+
+# trunk wire below M6
+# Run 29 left 20 trunk segments below M6 more than 2 um from a pin, links
+# between two buffers a few microns apart and short steps to M5 past a
+# reserved M6 track. Every trunk net with such wire is routed again on
+# guides lifted to M6 and M7, after the sink buffer of each short link has
+# moved beside the cell at its other end. On run 29's last database the
+# moves and one route took the count from 20 to 2. A segment that is not
+# such a link gets fences on its own layer for the route.
+set trunk_nets [ttr_trunk_repair_nets]
+puts "[llength $trunk_nets] trunk nets with wire below M6 away from their pins"
+ttr_eco_reroute $before $report_dir [lsort -unique [concat $marker_nets $trunk_nets]]
+puts "[ttr_remove_fences $::ttr_fences] fence obstructions removed"
 
 # Markers left by this pass have their nets routed again, twice at most,
 # together with the nets that have a wire within 0.5 um of a marker. In run 14
@@ -85,6 +98,30 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   global_route -start_incremental
   ttr_eco_reroute $before $report_dir $marker_nets
 }
+
+# Trunk wire that the reroutes above left below M6 is routed again, twice
+# at most, and the markers of each such route once more with their
+# neighbours.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  if {[llength [ttr_trunk_strays]] == 0} {
+    break
+  }
+  set before [ttr_eco_snapshot]
+  global_route -start_incremental
+  set trunk_nets [ttr_trunk_repair_nets]
+  puts "trunk pass $pass: [llength $trunk_nets] trunk nets with wire below M6 away from their pins"
+  file rename -force $report_dir/route_drc.rpt $report_dir/route_drc_trunk$pass.rpt
+  ttr_eco_reroute $before $report_dir $trunk_nets
+  puts "[ttr_remove_fences $::ttr_fences] fence obstructions removed"
+  set marker_nets [ttr_marker_nets $report_dir/route_drc.rpt]
+  if {[llength $marker_nets]} {
+    set nearby [ttr_nets_near_markers $report_dir/route_drc.rpt 0.5]
+    file rename -force $report_dir/route_drc.rpt $report_dir/route_drc_trunk${pass}_markers.rpt
+    global_route -start_incremental
+    ttr_eco_reroute [ttr_eco_snapshot] $report_dir [lsort -unique [concat $marker_nets $nearby]]
+  }
+}
+puts "[llength [ttr_trunk_strays]] trunk segments below M6 away from the pins"
 
 write_db $build_dir/6_eco_hold.odb
 
