@@ -584,7 +584,10 @@ data that climbs through the tunnel table's column at x = 167 um. Those
 nets are routed again with their layer obstructed on every free track
 within 1 um of the old segment, so that the step has to be made on M7, and
 the obstructions are removed after the route. The stage repeats this twice
-at most.
+at most, and each time it also routes again the clock nets that a router
+marker names, which the marker passes before it leave alone, with the
+signal nets at the markers and their neighbours. A moved buffer keeps a
+free site beside cells with pins or blockages on M2.
 
 Checks
 ------

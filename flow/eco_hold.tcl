@@ -49,9 +49,9 @@ puts "[llength $marker_nets] signal nets at the first ECO's router markers"
 # between two buffers a few microns apart and short steps to M5 past a
 # reserved M6 track. Every trunk net with such wire is routed again on
 # guides lifted to M6 and M7, after the sink buffer of each short link has
-# moved beside the cell at its other end. On run 29's last database the
-# moves and one route took the count from 20 to 2. A segment that is not
-# such a link gets fences on its own layer for the route.
+# moved beside the cell at its other end. A segment that is not such a
+# link gets fences on its own layer for the route. In run 31 this route and
+# one pass of the loop below took the count from 20 to 0.
 set trunk_nets [ttr_trunk_repair_nets]
 puts "[llength $trunk_nets] trunk nets with wire below M6 away from their pins"
 ttr_eco_reroute $before $report_dir [lsort -unique [concat $marker_nets $trunk_nets]]
@@ -99,27 +99,24 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   ttr_eco_reroute $before $report_dir $marker_nets
 }
 
-# Trunk wire that the reroutes above left below M6 is routed again, twice
-# at most, and the markers of each such route once more with their
-# neighbours.
+# Trunk wire that the reroutes above left below M6, and clock nets at
+# router markers, are routed again, twice at most, together with the
+# signal nets at the markers and their neighbours.
 for {set pass 1} {$pass <= 2} {incr pass} {
-  if {[llength [ttr_trunk_strays]] == 0} {
+  set clock_nets [ttr_marker_clock_nets $report_dir/route_drc.rpt]
+  if {[llength [ttr_trunk_strays]] == 0 && [llength $clock_nets] == 0} {
     break
   }
+  set marker_nets [ttr_marker_nets $report_dir/route_drc.rpt]
+  set nearby [ttr_nets_near_markers $report_dir/route_drc.rpt 0.5]
   set before [ttr_eco_snapshot]
   global_route -start_incremental
   set trunk_nets [ttr_trunk_repair_nets]
-  puts "trunk pass $pass: [llength $trunk_nets] trunk nets with wire below M6 away from their pins"
+  set nets [lsort -unique [concat $trunk_nets $clock_nets $marker_nets $nearby]]
+  puts "trunk pass $pass: [llength $trunk_nets] trunk nets below M6, [llength $clock_nets] clock nets at markers, [llength $nets] nets in all"
   file rename -force $report_dir/route_drc.rpt $report_dir/route_drc_trunk$pass.rpt
-  ttr_eco_reroute $before $report_dir $trunk_nets
+  ttr_eco_reroute $before $report_dir $nets
   puts "[ttr_remove_fences $::ttr_fences] fence obstructions removed"
-  set marker_nets [ttr_marker_nets $report_dir/route_drc.rpt]
-  if {[llength $marker_nets]} {
-    set nearby [ttr_nets_near_markers $report_dir/route_drc.rpt 0.5]
-    file rename -force $report_dir/route_drc.rpt $report_dir/route_drc_trunk${pass}_markers.rpt
-    global_route -start_incremental
-    ttr_eco_reroute [ttr_eco_snapshot] $report_dir [lsort -unique [concat $marker_nets $nearby]]
-  }
 }
 puts "[llength [ttr_trunk_strays]] trunk segments below M6 away from the pins"
 

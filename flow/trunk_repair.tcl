@@ -116,8 +116,11 @@ proc ttr_link_pair {stray} {
 # The nearest place for a cell whose pin comes within 2 um of a pin of
 # another cell, in the rows within 2.5 row heights of that pin, with the
 # cell as the row has it or mirrored left to right (every standard cell of
-# the kit is symmetric in X and Y). A pin-dense neighbour keeps its free
-# site. Nothing moves when no such place is free.
+# the kit is symmetric in X and Y). A pin-dense neighbour and one with
+# pins or blockages on M2 keep a free site. In run 31 a leaf buffer moved
+# against a cell with M2 shapes, and its output wire stayed shorted to that
+# cell's net on M2 through every reroute. Nothing moves when no such place
+# is free.
 proc ttr_move_beside {iterm pin} {
   set block [ord::get_db_block]
   set inst [$iterm getInst]
@@ -137,6 +140,7 @@ proc ttr_move_beside {iterm pin} {
   lassign $own offset_x offset_y
   set reach [expr {round(3.0 * [$block getDefUnits])}]
   set dense [ttr_pin_dense_masters]
+  set m2_masters {}
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -151,7 +155,11 @@ proc ttr_move_beside {iterm pin} {
         || [$box yMax] < $py - $reach || [$box yMin] > $py + $reach} {
       continue
     }
-    set gap [expr {[[$other getMaster] getName] in $dense}]
+    set other_master [$other getMaster]
+    if {![dict exists $m2_masters $other_master]} {
+      dict set m2_masters $other_master [expr {![$other_master isBlock] && [has_m2 $other_master]}]
+    }
+    set gap [expr {[$other_master getName] in $dense || [dict get $m2_masters $other_master]}]
     set halo [$other getHalo]
     if {$halo eq "NULL"} {
       lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $gap]
@@ -435,4 +443,30 @@ proc ttr_trunk_repair_nets {} {
   set ::ttr_fences [ttr_fence_strays $unlinked]
   puts "[llength $::ttr_fences] fence obstructions beside [llength $unlinked] segments"
   return $nets
+}
+
+# Clock nets named in a detailed router marker report. The marker passes
+# route only signal nets again, and in run 31 two markers of the trunk
+# repair stayed on clock nets: the leaf net of a moved buffer shorted on M2
+# and a trunk net against a cell blockage on M5.
+proc ttr_marker_clock_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "marker net $name of $report not in the database"
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        lappend nets $net
+      }
+    }
+  }
+  close $channel
+  return [lsort -unique $nets]
 }
