@@ -309,3 +309,13 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - 0
      - 0 router markers
      - 49,065
+   * - 31 trunk repair in the hold ECO, clean rebuild
+     - 526f14e, flow e64fb92, hold ECO on at 398b114 (empty build folder, one piece)
+     - finish and GDS; stopped before sign-off
+     - 68,413 final
+     - 0.0 after the hold ECO
+     - 0
+     - +4.9 after the hold ECO
+     - 0
+     - 31 router markers after the hold ECO (three shorts); not signed off
+     - 49,065

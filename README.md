@@ -53,10 +53,28 @@ route to the last ECO and lines up the buffers of one trunk net that sit 2
 to 5 um apart. The trunk segments below M6 fell from 60 (run 27) to 20, and
 the hold ECO left no router marker. The clock tree came out worse than run
 27's: 88.9 ps of skew at SS and 71.6 ps at FF, and 376.1 ps of insertion
-delay, with the register file's far branch latest again. The flow of the
-current commit is run 29's. A trial that lined up each trunk net's driver
-with its buffers as well (run 30, `runs/30-driver-line-up.rst`) left as
-many trunk segments below M6 at the detailed route, and was taken out again.
+delay, with the register file's far branch latest again. A trial that
+lined up each trunk net's driver with its buffers as well (run 30,
+`runs/30-driver-line-up.rst`) left as many trunk segments below M6 at the
+detailed route, and was taken out again.
+
+Run 31 (`runs/31-trunk-repair.rst`) adds a repair of the trunk wire below
+M6 to the hold ECO (`flow/trunk_repair.tcl`): the leaf buffer of a short
+trunk link moves beside its driver, and other trunk nets below M6 are
+routed again with their lower layer obstructed beside the old segment.
+`make signoff` ran it in one piece from a clean clone. Up to the first ECO
+it repeated run 29's figures. The hold ECO took the trunk segments below
+M6 from 20 to 0, and the rule report passes all three rules on its final
+layout, but the stage also left router markers: two shorts on clock nets
+that the marker passes do not route again, one of them on M2 between a
+moved leaf buffer's net and a signal net, and a third short between two
+signal nets. The shorts would fail LVS, so run 31 was stopped after the
+finish stage, before the hand-off views and sign-off. The current commit
+also routes the clock nets at markers again in the repair's passes. Tried
+by hand on run 31's hold ECO database with the same loop, one such pass
+routed 31 nets again and ended at 0 markers with all three rules held, but
+the current commit has not yet run in a full pass, so run 29 remains the
+latest signed-off layout.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -77,7 +95,7 @@ many trunk segments below M6 at the detailed route, and was taken out again.
 | SLVT share | 28% of cells | 4.3% of 68,413 cells | run 29, `scripts/slvt_share.py` |
 | idle power / full load | 15% | 3.3% (1.379 of 41.701 mW, standard cells, SS) | run 29, `scripts/idle_power.sh` |
 | core flops behind clock gates | 90% | 99.3% (15,283 of 15,386) | run 29, `scripts/gated_share.py` |
-| three manufacturability rules after the last ECO | held | padding and reserved tracks held; trunk layers not met: 20 clock trunk segments below M6 more than 2 um from a pin (26.3 um, against 8,816 um on M6 and M7) | run 29, `scripts/check_rules.tcl` |
+| three manufacturability rules after the last ECO | held | padding and reserved tracks held; trunk layers not met in a signed-off layout: 20 clock trunk segments below M6 more than 2 um from a pin (26.3 um, against 8,816 um on M6 and M7). All three held on run 31's final layout, which has router shorts and was not signed off | run 29 and run 31, `scripts/check_rules.tcl` |
 | DRC, LVS, routing | clean | kit DRC and LVS clean; router rule check clean; 0 markers in the detailed router's own report after the hold ECO | run 29 sign-off and hold ECO |
 | no control output unknown after reset | met | met in Icarus from an all-unknown start | run 29, `scripts/reset_x_check.sh` |
 
@@ -103,12 +121,10 @@ static IR drop, parasitics, the constraints and exceptions, setup and hold
 in every mode and at every corner, slew and capacitance, the clock-pin
 slew, the port budgets, the port registers of both clocks, the SLVT and
 gated shares, idle power, scan shift and the four-state reset check. CI
-passed 15 of 15 steps through `.ci/run` in a clean clone of 776ce03 in
-24.4 minutes, while run 29's tree stage and global route shared the
-machine. The commits after it change the hold ECO's scripts, which CI does
-not run, add and take out again one tree-stage change (bbc6dc2, reverted
-in 07adcee), and change the documents, the run records and the pending
-list.
+passed 15 of 15 steps through `.ci/run` in a clean clone of 398b114 in
+29.0 minutes, while run 31's hold ECO shared the machine. The commits
+after it change the hold ECO's scripts, which CI does not run, the
+documents, the run records and the pending list.
 
 Open (the clock tree and trunk-layer misses stand in `signoff/pending` with
 their figures):
@@ -136,19 +152,16 @@ their figures):
   24, 25, 27 and 29. The fabric tree meets its 80 ps (48.6 ps in run 25, 75.8 ps in
   run 29).
 - Clock trunk layers: 20 trunk segments below M6 more than 2 um from a pin
-  in run 29, against 60 in run 27 and 63 in runs 25 and 26. Run 28 found
-  two causes, dives under the grid's via stacks beside the M6 and M7
-  supply wires and direct M3 or M4 links between leaf buffers a few um
-  apart, and run 29 puts a measure against each into the flow. What is
-  left are links from a branch buffer's output to one of its own leaf
-  buffers in another row (most of the 10 longer segments) and short jogs
-  to M5 where a trunk steps between two M6 tracks across a reserved
-  track (9 segments, 0.04 to 0.45 um). Lining up the driver with its
-  buffers as well (run 30) took the longer links at the detailed route
-  from 10 to 7 but the jogs from 9 to 14, 21 segments against 19, so the
-  jogs across reserved tracks are now the larger part. They would need the
-  router kept off M5 for trunk nets, or the M6 tracks that a trunk uses
-  kept on one side of a reserved track.
+  in run 29, the latest signed-off layout, against 60 in run 27 and 63 in
+  runs 25 and 26. What the detailed route leaves are links of a few um
+  between two buffers of one trunk net and steps to M5 where M7 is taken
+  or a reserved M6 track lies between two M6 tracks of the trunk. The
+  hold ECO's repair (run 31) moves the leaf buffer of each such link
+  beside its driver and routes the other nets again with their lower
+  layer obstructed beside the old segment, and it took the count to 0,
+  but it left router shorts on the clock nets it had routed (see the
+  status above). The version of the current commit also routes those
+  clock nets again and has not yet run in a full pass.
 - The hold ECO moves a cell off a router marker that two reroutes left and
   routes its nets again. It cleared run 27's last marker in a trial on
   that database, and in run 29 the reroutes alone ended at 0 markers, so
