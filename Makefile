@@ -198,7 +198,8 @@ HANDOFF_SCRIPTS = $(call stage_scripts,flow/handoff.tcl) scripts/check_abstract.
 handoff_view = $(call stage,handoff,DESIGN=$(FINAL) OUT_DIR=$(HANDOFF) $(1) $(OPENROAD) flow/handoff.tcl,handoff_$(2))
 
 handoff: $(BUILD)/6_final.gds $(HANDOFF)/ttr.lef $(HANDOFF)/ttr.v $(HANDOFF)/ttr_pg.v $(HANDOFF)/ttr_func.sdc \
-  $(HANDOFF)/ttr_shift.sdc $(HANDOFF)/ttr.spef $(HANDOFF)/ttr_slow.lib $(HANDOFF)/ttr_fast.lib
+  $(HANDOFF)/ttr_shift.sdc $(HANDOFF)/ttr.spef $(HANDOFF)/ttr_slow.lib $(HANDOFF)/ttr_fast.lib \
+  $(HANDOFF)/ttr_shift_slow.lib $(HANDOFF)/ttr_shift_fast.lib
 
 $(HANDOFF)/ttr.lef: $(FINAL) $(HANDOFF_SCRIPTS)
 	$(call handoff_view,VIEW=abstract,abstract)
@@ -214,6 +215,9 @@ $(HANDOFF)/ttr_func.sdc $(HANDOFF)/ttr_shift.sdc: $(HANDOFF)/ttr_%.sdc: $(FINAL)
 
 $(HANDOFF)/ttr_slow.lib $(HANDOFF)/ttr_fast.lib: $(HANDOFF)/ttr_%.lib: $(FINAL) $(HANDOFF)/ttr.spef $(HANDOFF_SCRIPTS)
 	$(call handoff_view,VIEW=liberty CORNER=$* SPEF=$(HANDOFF)/ttr.spef,liberty_$*)
+
+$(HANDOFF)/ttr_shift_slow.lib $(HANDOFF)/ttr_shift_fast.lib: $(HANDOFF)/ttr_shift_%.lib: $(FINAL) $(HANDOFF)/ttr.spef $(HANDOFF_SCRIPTS)
+	$(call handoff_view,VIEW=liberty MODE=shift CORNER=$* SPEF=$(HANDOFF)/ttr.spef,liberty_shift_$*)
 
 # The abstract check must pass on the open case and fail on each bad one.
 ABSTRACT_CASES = covered merged near no_m7 polygon

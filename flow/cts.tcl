@@ -645,9 +645,7 @@ detailed_placement
 # The port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1
 read_mode_sdc func
-# Repair also sees the shift paths, scan-in to scan-in, which need hold at
-# the fast corner as much as the functional ones.
-unset_case_analysis [get_ports scan_en]
+ttr_free_scan_enable
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $report_dir/skew_before_repair.rpt
 report_wns -digits 1 > $report_dir/wns_before_repair.rpt

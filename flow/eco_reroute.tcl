@@ -383,8 +383,7 @@ proc ttr_read_routed_timing {spef} {
     read_spef -corner $corner $spef
   }
   read_mode_sdc func
-  # Repair also sees the shift paths, as in the earlier stages.
-  unset_case_analysis [get_ports scan_en]
+  ttr_free_scan_enable
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }

@@ -11,9 +11,7 @@ file mkdir $report_dir
 read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
 read_mode_sdc func
-# Repair also sees the shift paths, scan-in to scan-in, which need hold at
-# the fast corner as much as the functional ones.
-unset_case_analysis [get_ports scan_en]
+ttr_free_scan_enable
 
 # layers
 # Signals on M2 to M7, clock trunks on M6 and M7. The reserved M6 and M7

@@ -176,22 +176,29 @@ switch $view {
   }
 
   liberty {
-    # The model is taken from the functional constraints without the port
+    # Each model is taken from its mode's constraints without the port
     # drivers and loads, because the chip adds its own. write_timing_model
     # counts the clock port's BUFx4 into every arc (about 25 ps at the slow
     # corner), and a set_load read before estimate_parasitics stays in the
     # wire capacitance of the output nets (12 ps more clock-to-output).
+    # The shift model is the one that carries the scan_en arcs.
     set corner $::env(CORNER)
+    set mode func
+    set name ttr_$corner
+    if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
+      set mode shift
+      set name ttr_shift_$corner
+    }
     load_parasitics
     foreach command {set_driving_cell set_load} {
       rename $command sdc_$command
       proc $command {args} {}
     }
-    read_mode_sdc func
+    read_mode_sdc $mode
     foreach command {set_driving_cell set_load} {
       rename $command {}
       rename sdc_$command $command
     }
-    write_timing_model -library_name ttr_$corner -cell_name ttr $out_dir/ttr_$corner.lib
+    write_timing_model -library_name $name -cell_name ttr $out_dir/$name.lib
   }
 }

@@ -78,3 +78,15 @@ proc read_mode_sdc {mode} {
   }
   uplevel #0 [list source flow/constraints/ttr_$mode.sdc]
 }
+
+# scan enable in repair
+# Repair also sees the shift paths, scan-in to scan-in and scan_en to every
+# SE pin and clock gate, which need hold at the fast corner as much as the
+# functional ones. scan_en gets only the tester's minimum delay here, since
+# its setup is timed at the 10 ns shift clock and not at the core period.
+proc ttr_free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  foreach clock {core_clk fabric_clk} {
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay [get_ports scan_en]
+  }
+}

@@ -120,11 +120,13 @@ module ttr_core_access (
   assign command_data = copy_data;
 
   // handshake
+  // ack_error has no reset. A core reset can end ack after one cycle, and
+  // the fabric synchronizer may already have caught it, so the flag must
+  // still give that answer.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= ST_IDLE;
       ack <= 1'b0;
-      ack_error <= 1'b0;
     end else begin
       case (state)
         ST_IDLE: begin

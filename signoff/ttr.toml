@@ -108,12 +108,13 @@ scheme = "qualified"
 from = ["req_write", "req_address", "req_wdata", "req_data", "req_row", "req_table"]
 reason = "request payload, held stable by the fabric side while req is high"
 
-# Read data and the error flag are held while ack is high and are taken in
-# the fabric only after the synchronized ack rises.
+# Read data and the error flag are loaded no later than ack rises, have no
+# reset, and are taken in the fabric only after the synchronized ack rises.
+# A core reset that ends ack early leaves them as they were.
 [[crossing]]
 scheme = "qualified"
 from = ["ack_rdata", "ack_error", "result_data"]
-reason = "read data and error flag, held stable by the core side while ack is high"
+reason = "read data and error flag, held stable by the core side from the rise of ack until the next operation is taken, through a core reset too"
 
 # Inputs that the interface leaves unread.
 [[allow]]

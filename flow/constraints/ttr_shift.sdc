@@ -22,8 +22,6 @@ if {$::clock_tree_built} {
 # test pins held
 # The tester drives both resets directly, past the synchronizers.
 set_case_analysis 1 [get_ports test_mode]
-# Shift is on, which also opens every clock gate through its test enable.
-set_case_analysis 1 [get_ports scan_en]
 
 # Same drive and load as in functional mode.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -53,6 +51,13 @@ set_input_delay {*}$fabric_outside -max 2000 [get_ports {scan_in[15]}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$fabric_outside -max 2000 [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[15]}]
+# scan_en is left free here, so that its budget is timed to the SE pin of
+# every scan flop and the test enable of every clock gate in both domains.
+# The tester holds it high through shift.
+set_input_delay {*}$core_outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_outside -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
 
 # functional ports
 # They keep their functional budgets, so nothing is left unconstrained.
