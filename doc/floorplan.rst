@@ -583,11 +583,12 @@ short runs on M5 where M7 is taken by other nets, such as the way 1 read
 data that climbs through the tunnel table's column at x = 167 um. Those
 nets are routed again with their layer obstructed on every free track
 within 1 um of the old segment, so that the step has to be made on M7, and
-the obstructions are removed after the route. The stage repeats this twice
-at most, and each time it also routes again the clock nets that a router
-marker names, which the marker passes before it leave alone, with the
-signal nets at the markers and their neighbours. A moved buffer keeps a
-free site beside cells with pins or blockages on M2.
+the obstructions are removed after the route. Each later pass of the
+stage routes again, in one route, the trunk wire still below M6, the clock
+and signal nets that a router marker names, and the signal nets beside the
+markers. It makes two such passes at most before the cells at markers are
+moved and two after. A moved buffer keeps a free site beside cells with
+pins or blockages on M2.
 
 Checks
 ------

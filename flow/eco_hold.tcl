@@ -57,23 +57,17 @@ puts "[llength $trunk_nets] trunk nets with wire below M6 away from their pins"
 ttr_eco_reroute $before $report_dir [lsort -unique [concat $marker_nets $trunk_nets]]
 puts "[ttr_remove_fences $::ttr_fences] fence obstructions removed"
 
-# Markers left by this pass have their nets routed again, twice at most,
-# together with the nets that have a wire within 0.5 um of a marker. In run 14
-# three passes over the marker nets alone left the short between net3509
-# and net11368 where it was, beside a slew buffer of the first ECO. The
-# wires around a marker are routed again as well, so that the router has
-# room to move both nets.
+# What this route left is routed again, twice at most: trunk wire below
+# M6, the clock and signal nets at router markers, and the nets that have a
+# wire within 0.5 um of a marker. In run 14 three passes over the marker
+# nets alone left the short between net3509 and net11368 where it was, and
+# in run 31 passes that left out the clock nets kept two shorts of clock
+# nets through four routes. One such pass on run 31's last database took
+# 140 router violations to 0.
 for {set pass 1} {$pass <= 2} {incr pass} {
-  set marker_nets [ttr_marker_nets $report_dir/route_drc.rpt]
-  if {[llength $marker_nets] == 0} {
+  if {![ttr_marker_trunk_pass $report_dir "pass [expr {$pass + 1}]"]} {
     break
   }
-  set nearby [ttr_nets_near_markers $report_dir/route_drc.rpt 0.5]
-  file rename -force $report_dir/route_drc.rpt $report_dir/route_drc_pass$pass.rpt
-  set nets [lsort -unique [concat $marker_nets $nearby]]
-  puts "pass [expr {$pass + 1}]: [llength $marker_nets] signal nets at router markers, [llength $nets] with their neighbours"
-  global_route -start_incremental
-  ttr_eco_reroute [ttr_eco_snapshot] $report_dir $nets
 }
 
 # cells at the markers moved
@@ -99,24 +93,11 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   ttr_eco_reroute $before $report_dir $marker_nets
 }
 
-# Trunk wire that the reroutes above left below M6, and clock nets at
-# router markers, are routed again, twice at most, together with the
-# signal nets at the markers and their neighbours.
+# the same passes after the moves
 for {set pass 1} {$pass <= 2} {incr pass} {
-  set clock_nets [ttr_marker_clock_nets $report_dir/route_drc.rpt]
-  if {[llength [ttr_trunk_strays]] == 0 && [llength $clock_nets] == 0} {
+  if {![ttr_marker_trunk_pass $report_dir "trunk pass $pass"]} {
     break
   }
-  set marker_nets [ttr_marker_nets $report_dir/route_drc.rpt]
-  set nearby [ttr_nets_near_markers $report_dir/route_drc.rpt 0.5]
-  set before [ttr_eco_snapshot]
-  global_route -start_incremental
-  set trunk_nets [ttr_trunk_repair_nets]
-  set nets [lsort -unique [concat $trunk_nets $clock_nets $marker_nets $nearby]]
-  puts "trunk pass $pass: [llength $trunk_nets] trunk nets below M6, [llength $clock_nets] clock nets at markers, [llength $nets] nets in all"
-  file rename -force $report_dir/route_drc.rpt $report_dir/route_drc_trunk$pass.rpt
-  ttr_eco_reroute $before $report_dir $nets
-  puts "[ttr_remove_fences $::ttr_fences] fence obstructions removed"
 }
 puts "[llength [ttr_trunk_strays]] trunk segments below M6 away from the pins"
 
