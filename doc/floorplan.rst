@@ -544,8 +544,10 @@ regrouping moved 349 leaf buffers in 41 groups.
 
 After the tree the SDC is read again with the clocks propagated, so that the
 port budgets count from the built tree's mean arrival, and setup and hold
-are repaired. ``scan_en`` is left free during repair, so the scan paths get
-hold buffers for the shift mode as well. The global router is given M6 and
+are repaired. ``scan_en`` is left free during repair, with the tester's
+minimum delay of 0 from the mean clock arrival, so the scan paths and the
+``scan_en`` tree get hold buffers for the shift mode as well. Its setup is
+timed only in shift mode, against the 2 ns budget at 100 MHz. The global router is given M6 and
 M7 for clock nets that drive no register or macro, and M2 to M7 for leaf
 nets and signals. It does not hold trunk nets to that range: in run 08,
 178 of 199 trunk nets had guides on M2 to M5 away from their pins. At the

@@ -27,6 +27,9 @@ puts [exec cat $report_dir/scan_chains.rpt]
 # Every port that switches meets a buffer, so the pins see one known load and
 # one known driver. They go in here rather than on the routed block, where
 # run 06 added them by ECO and lost 36 ps on input and output paths.
+# scan_en switches in shift mode, so its case analysis is lifted first,
+# which buffer_ports would otherwise honour by leaving the port bare.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # A register that drove an output port keeps the port's name, and once a
