@@ -2555,6 +2555,28 @@ module ttr_tb;
     check_counters();
   endtask
 
+  // A refused access with the core reset falling delay_ns after its address phase. The reset can
+  // clear the core side while the acknowledge is still crossing, and the answer must stay ERROR.
+  task automatic cut_refused_access(input bit table_access, input real delay_ns, output ahb_op_t op);
+    logic [31:0] status;
+    fork
+      if (table_access)
+        bus_access(1'b1, ADDR_TABLE_CMD, 32'(OP_READ), HSIZE_WORD, 1'b0, 1'b1, op);
+      else
+        bus_access(1'b0, 12'h044, 32'h0, HSIZE_WORD, 1'b0, 1'b0, op);
+      begin
+        wait (ahb_started);
+        #(delay_ns);
+        core_rst_n = 1'b0;
+        core_reset_time = $realtime;
+        #(RESET_MIN_NS);
+        core_rst_n = 1'b1;
+      end
+    join
+    reg_read(ADDR_STATUS, status);
+    wait_ready();
+  endtask
+
   // core reset during a core access
   task automatic test_core_reset_access();
     ahb_op_t op;
@@ -2564,6 +2586,18 @@ module ttr_tb;
     bit table_access;
     logic [31:0] status;
     int index;
+    tunnel_entry_t held;
+    tunnel_entry_t staged;
+    logic [31:0] word;
+    real delay;
+    real okay_first;
+    real okay_last;
+    int before_end;
+    int okay;
+    int changed;
+    int overwritten;
+    int reloaded;
+    string names [2] = '{"read of 044", "table 3 read"};
 
     bring_up();
     traffic.vtep_address[0] = {96'h0, rng.word()};
@@ -2618,6 +2652,68 @@ module ttr_tb;
         reg_check(ADDR_CONFIG);
         normal_operation();
       end
+
+    // refused accesses cut by a core reset
+    // The table 3 read follows a good read of a known entry, which the core's result register keeps
+    // through the reset, so an ERROR turned into OKAY would load that entry over the staged words.
+    held = {rng.wide(), rng.wide()};
+    tunnel_write(0, 5, held);
+    tunnel_read_check(0, 5);
+    reg_write(ADDR_TABLE_INDEX, {18'h0, 2'd3, 3'b000, 9'd5});
+    if (!model.access_error(1'b0, 12'h044, HSIZE_WORD, 32'h0, 1'b1) ||
+        !model.access_error(1'b1, ADDR_TABLE_CMD, HSIZE_WORD, 32'(OP_READ), 1'b1))
+      fail("bench: the model does not refuse the accesses that the core reset cuts");
+
+    for (int access = 0; access < 2; access++) begin
+      before_end = 0;
+      okay = 0;
+      overwritten = 0;
+      for (int step = 0; step < 49; step++) begin
+        delay = 4.0 + 0.25 * step;
+        if (access == 1) begin
+          for (int i = 0; i < 8; i++)
+            staged[32*i +: 32] = held[32*i +: 32] ^ (rng.word() | 32'h1);
+          stage_words(staged, 8);
+        end
+        cut_refused_access(access == 1, delay, op);
+        if (core_reset_time < op.end_time)
+          before_end++;
+        if (!op.resp) begin
+          if (okay == 0)
+            okay_first = delay;
+          okay_last = delay;
+          okay++;
+        end
+
+        // staging buffer untouched
+        if (access == 1) begin
+          changed = 0;
+          reloaded = 0;
+          for (int i = 0; i < 8; i++) begin
+            reg_read_raw(ADDR_DATA + 12'(4 * i), word);
+            if (word != staged[32*i +: 32])
+              changed++;
+            if (word == held[32*i +: 32])
+              reloaded++;
+          end
+          if (changed > 0) begin
+            overwritten++;
+            fail($sformatf("table 3 read cut at %0.2f ns changed %0d of DATA0-DATA7, %0d to the entry read before",
+                           delay, changed, reloaded));
+          end
+        end
+      end
+      note($sformatf("%s cut 49 times from 4.00 to %0.2f ns, %0d times before the transfer ended", names[access],
+                     delay, before_end));
+      if (okay > 0)
+        note($sformatf("%s ended with OKAY %0d times, cut from %0.2f to %0.2f ns", names[access], okay, okay_first,
+                       okay_last));
+      if (overwritten > 0)
+        note($sformatf("%s changed DATA0-DATA7 %0d times", names[access], overwritten));
+      if (before_end == 0)
+        fail($sformatf("bench: no core reset fell inside a refused %s", names[access]));
+    end
+    normal_operation();
     check_counters();
   endtask
 
