@@ -47,7 +47,8 @@ specification was written, and D4 and D5 at the first placements.
      - serious
      - The fabric side sees ``core_ready`` fall, ends the access with ERROR
        and lowers the request. Core accesses get ERROR until the sweep is
-       done.
+       done. An access that the core acknowledged just before the reset can
+       still end with OKAY, and a refused one always ends with ERROR.
      - bench run ``core_reset_access``
    * - R5
      - A fabric reset while the core waits for a table slot writes a cleared
@@ -105,7 +106,8 @@ specification was written, and D4 and D5 at the first placements.
        cycle.
      - serious
      - Every packet takes a two-cycle input slot. A one-beat packet's cycle 0
-       is the ``s_tready``-low cycle after its beat, so its latency is 25.
+       is the ``s_tready``-low cycle after its beat, so its latency is one
+       cycle more than a two-beat packet's (21 against 20).
      - bench run ``one_beat``; assertion in ``ttr_class_lookup``
    * - P2
      - The other domain's reset, asserted asynchronously into running logic,

@@ -168,8 +168,9 @@ the first beat after an idle period waits one cycle, and a source that holds
 - while the core is in reset and during the table sweep that follows it,
 - in the cycle after a one-beat packet, so that packet ends are always at
   least two cycles apart,
-- when the descriptors in flight and queued could overfill the 16-entry
-  descriptor queue,
+- in the cycle after one that began with 16 packets accepted and not yet
+  taken from the 16-entry descriptor queue, or with 15 and a beat accepted
+  in it (a packet counts from the cycle after its last beat),
 - for two cycles once for every class-table access (see `Tables`_).
 
 Framing
@@ -249,8 +250,8 @@ priority.
      - TRUNC
      - length < *l3*; or IPv4 and length < *l3*\ +20, or IHL >= 5 and
        length < *l4*; or IPv6 and length < *l3*\ +40; or the IP protocol or
-       next header is 17 and length < *l4*\ +8; or the UDP port matches and
-       length < *g*\ +8
+       next header is 17 and length < *l4*\ +8; or the packet is UDP, its
+       destination port equals ``CONFIG.PORT`` and length < *g*\ +8
    * - EXCEPTION
      - 3
      - IPHDR
@@ -375,12 +376,18 @@ Descriptor
        63:32 policy). MISS: VNI in bits 87:64 and the VTEP index in bits
        90:88, the rest zero. Otherwise zero.
 
-``desc_data`` holds steady while ``desc_valid`` is high and ``desc_ready`` is
-low. With ``desc_ready`` high and the queue empty, ``desc_valid`` rises 20
-cycles after the cycle in which a two-beat packet's last beat is accepted, and
-21 cycles after a one-beat packet's beat. The limit is 26. The block accepts
-one packet every two cycles (531 Mpps) for as long as ``desc_ready`` stays
-high.
+``desc_valid``, once high, stays high until the descriptor is taken, except
+at a core reset, and ``desc_data`` holds steady until then. With
+``desc_ready`` high and the queue empty, ``desc_valid`` rises 20 cycles after
+the cycle in which a two-beat packet's last beat is accepted, and 21 cycles
+after a one-beat packet's beat. A descriptor that reaches the queue in the
+cycle in which the one before it is taken shows one cycle later. For example,
+when ``desc_ready`` holds one descriptor back for a single cycle and then
+stays high, with packets still arriving at full rate, every later descriptor
+comes one cycle late (21 cycles after a two-beat packet's last beat, 22 after
+a one-beat packet's beat) until the input pauses. The limit is 26. The block
+accepts one packet every two cycles (531 Mpps) for as long as ``desc_ready``
+stays high.
 
 Registers
 ---------
@@ -388,13 +395,19 @@ Registers
 All registers are 32 bits wide at word-aligned byte addresses. A transfer
 with ``ahb_hsize`` other than 3'b010, an address with bits 1:0 not zero, or an
 unmapped address ends with a two-cycle ERROR response and has no effect.
-IDLE and BUSY transfers get a zero-wait OKAY. Writes to read-only registers
-are ignored with OKAY.
+IDLE and BUSY transfers get a zero-wait OKAY. Outside its own data phases,
+and out of fabric reset, the slave drives ``ahb_hreadyout`` high and
+``ahb_hresp`` OKAY. Writes to read-only registers are ignored with OKAY.
+Bits that a register does not list read 0 and ignore writes.
 
 Fabric registers answer with no wait state. Core registers live in the core
 domain. An access to one is passed across as a request, and the slave inserts
-wait states until the core has done it, which takes about 10 fabric cycles.
-While ``STATUS.READY`` is 0 an access to a core register ends with ERROR.
+wait states until the core has done it. The data phase of a CONFIG, VTEP or
+counter access lasts 6 to 9 fabric cycles, the longer figures when it
+directly follows another core access. A table operation lasts up to 16
+(32 ns), which a class-table access reaches when it waits for its packet slot
+at full input rate. While ``STATUS.READY`` is 0 an access to a core register ends with
+ERROR. A transfer that ends with ERROR leaves DATA0-DATA7 unchanged.
 
 .. list-table:: fabric registers
    :header-rows: 1
@@ -421,8 +434,7 @@ While ``STATUS.READY`` is 0 an access to a core register ends with ERROR.
      - TABLE_INDEX
      - RW
      - bits 8:0 row index (for the tunnel table bit 8 is the bank), bits
-       13:12 table (0 class, 1 tunnel way 0, 2 tunnel way 1). Other bits
-       read 0. Not reset.
+       13:12 table (0 class, 1 tunnel way 0, 2 tunnel way 1). Not reset.
 
 .. list-table:: core registers
    :header-rows: 1
@@ -469,7 +481,8 @@ While ``STATUS.READY`` is 0 an access to a core register ends with ERROR.
    * - 0x204 + 8·n
      - counter *n*, high
      - RO
-     - bits 63:32 as captured by the last read of any counter's low word
+     - bits 63:32 as captured by the last read of any counter's low word,
+       and 0 after a core reset until a low word is read
 
 VTEP entries and counters are zero after a core reset. An IPv4 packet matches
 entry *i* when it is valid, its IPv6 bit is 0 and ADDR0 equals the
@@ -533,7 +546,8 @@ Tables
      - DATA0-DATA7 receive that entry
    * - hash probe
      - DATA0-DATA5 hold a key; DATA6 receives 0 and DATA7 receives *h0* in
-       bits 8:0 and *h1* in bits 24:16. DATA0-DATA5 are kept.
+       bits 8:0 and *h1* in bits 24:16. DATA0-DATA5 are kept. The probe
+       reads no table and takes no packet slot.
 
 .. list-table:: class entry, 32 bits
    :header-rows: 1
@@ -610,15 +624,21 @@ Requests that meet
      - packets whose last beat is accepted after the transfer completes use
        the new value; packets in flight may use either
    * - an access during core reset or the sweep
-     - core registers end with ERROR; fabric registers work. A core access
-       already waiting when the core reset arrives ends with ERROR. A table
-       write cut off this way may or may not have been done; the sweep
-       clears the tables anyway.
+     - core registers end with ERROR, and fabric registers work. An access
+       that the core acknowledged without error before the reset can still
+       end with OKAY up to one core cycle and three fabric cycles (about
+       7 ns) after the pin falls, and any other core access still waiting
+       ends with ERROR. A table write cut off this way may or may not have
+       been done, and the sweep clears the tables anyway.
    * - an access during fabric reset
      - ``ahb_hreadyout`` is low while the fabric logic is in reset, so no
-       transfer is accepted; the master must be reset with the block. A
+       transfer is accepted, and the master must be reset with the block. A
        core operation already passed across is done whole or not at all.
-       DATA0-DATA7 and TABLE_INDEX keep their values.
+       DATA0-DATA7 and TABLE_INDEX keep their values, except that a read or
+       probe cut off this way leaves DATA0-DATA7 as they were or holding its
+       whole result. This holds unless the pin falls within the setup time
+       of the fabric clock edge that loads them, because the reset
+       synchronizer asserts at once.
 
 Resets
 ------
@@ -635,10 +655,12 @@ both clocks running, which is 17 core cycles and 8 fabric cycles. With
    * - reset
      - effect
    * - ``core_rst_n``
-     - clears the core domain: VTEP table, CONFIG, counters, pipeline and the
+     - clears the VTEP table, CONFIG, the counters, the pipeline and the
        descriptor queue. Packets in flight and queued descriptors are lost.
-       ``s_tready`` and ``desc_valid`` fall as the pin falls. After release
-       the sweep clears all table rows in 256 cycles, then ``STATUS.READY``
+       ``s_tready`` and ``desc_valid`` fall as the pin falls. A STATUS read
+       that ends up to one core cycle and three fabric cycles (about 7 ns)
+       after the pin falls can still return READY = 1. After release the
+       sweep clears all table rows in 256 cycles, then ``STATUS.READY``
        rises and ``s_tready`` may rise. The input then waits for a first
        beat.
    * - ``fabric_rst_n``

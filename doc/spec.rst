@@ -69,9 +69,11 @@ stage's result is visible in its register.
      - ``ttr_desc_fifo``
      - queue head and ``desc_valid``
 
-The latency is 20 cycles for a two-beat packet and 21 for a one-beat packet,
-against the limit of 26. A stage added for timing must come out of that
-margin or be paid for elsewhere, and this table is kept current.
+The latency is 20 cycles for a two-beat packet and 21 for a one-beat packet.
+A descriptor that reaches the queue as the one before it is taken waits one
+more cycle, so the largest latency with ``desc_ready`` high is 22, against
+the limit of 26. A stage added for timing must come out of that margin or be
+paid for elsewhere, and this table is kept current.
 
 The class lookup has room for two read cycles, so that options 4-7 of a
 deeper walk read the copies in the cycle after options 0-3. At depth 4 the
@@ -162,9 +164,10 @@ wait is at most one cycle. Each packet reads the class copies in two
 consecutive cycles, and at full rate every cycle is taken. A pending
 class-table access therefore takes one packet slot at the input
 (``s_tready`` low for two cycles), and the access falls between two packets'
-read pairs. Each access takes about 20 ns across the crossing, so software
-that writes the class table back to back costs at most one packet slot in
-ten.
+read pairs. Waiting for that slot, a class-table access at full input rate
+takes about 32 ns across the crossing, the time of 17 packet slots, so
+software that writes the class table back to back costs about one packet slot
+in 17.
 
 Clocks and gating
 -----------------
@@ -333,5 +336,6 @@ The reference model (``tb/ttr_model.sv``) is written from the interface
 document, and the top-level testbench (``tb/ttr_tb.sv``) checks every
 descriptor, register read and table read against it. Its runs are listed in
 ``design.json``. The workload run measures the packet rate (``FIGURE mpps``)
-and the largest latency (``FIGURE latency_cycles``), and ends with an idle
-stretch that gives the idle activity for power.
+and the largest latency with nothing queued ahead (``FIGURE
+latency_cycles``), and ends with an idle stretch that gives the idle activity
+for power.

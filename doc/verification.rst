@@ -210,8 +210,12 @@ Weak points
   queued ahead.
 - Counter high words are checked only to be zero, because no short run
   reaches 2^32 events.
-- A core access that completes within 6 ns of the core reset pin falling is
-  accepted with OKAY, because its acknowledge can already be crossing.
+- Each reset synchronizer asserts at once, so its output reaches the
+  load enables of registers without a reset (DATA0-DATA7, the crossing's
+  payloads) at any time in the clock period. A reset pin that falls within
+  the setup time of the edge that would load such a register can leave part
+  of its bits loaded. The bench and the timing sign-off do not cover this,
+  and the reset pins are timed only with a maximum delay.
 - The reference model and the testbench come from one reading of the
   interface document. A behavioural stand-in used to check the bench's own
   mechanics was built from the same model, so it does not check that

@@ -84,7 +84,7 @@ latest signed-off layout.
 | core clock port registers against the mean arrival | 47.1 ps | met: 26.4 ps at SS, 22.9 ps at TT, 22.0 ps at FF | run 29 sign-off |
 | scan shift at 100 MHz | met | setup and hold met; all 16 chains shift correctly in simulation of the final netlist with ideal clocks | run 29 sign-off and `scripts/scan_shift.sh` |
 | packet rate | 531 Mpps | 531.25 Mpps | bench `workload` at 526f14e |
-| last header beat to `desc_valid` | 26 cycles | 21 (20 for two-beat packets) | bench `workload` at 526f14e |
+| last header beat to `desc_valid`, `desc_ready` high | 26 cycles | 22 at most, for a one-beat packet whose descriptor reaches the queue as the one before it is taken; `workload` prints 21 with nothing queued ahead (20 for two-beat packets) | bench `workload` at 526f14e, `doc/interface.rst` |
 | outline | 1.4:1 at 46% | 262.224 x 187.110 um core, 1.401, 46.02% | run 05 floorplan |
 | pin edges, macro orientation, chains | plan | all 25 floorplan and scan checks pass | run 29, `flow/check_floorplan.tcl` |
 | signal layers | M1 to M7 | M2 to M7 | run 29 sign-off |
