@@ -12,8 +12,8 @@ and AHB-Lite through one server process, so that tests only queue packets and
 accesses.
 
 The bench runs through ``signoff run signoff/ttr.toml --only bench``, which
-builds it with Verilator. Every run has a watchdog, and the twelve runs take
-about 1.5 s of simulation together.
+builds it with Verilator. Every run has a watchdog. The twelve runs simulate
+about 146 us together, which takes Verilator about 2 s.
 
 Runs
 ----
@@ -67,7 +67,11 @@ Runs
        register write and read crossing; resets with ``test_mode`` high
    * - ``core_reset_access``
      - core reset in each cycle of a waiting table write and counter read,
-       each followed by a new access
+       each followed by a new access. Then a 16 ns core reset cuts a read of
+       the unmapped address 0x044 and a TABLE_CMD read of table 3, 49 times
+       each, every 0.25 ns from 4 to 16 ns after the address phase. Every one
+       of these must end with ERROR, and the table 3 read must leave
+       DATA0-DATA7 as staged.
    * - ``ahb``
      - every ERROR case, read-only writes, IDLE and BUSY transfers,
        back-to-back accesses, wait states, accesses while not ready
@@ -75,7 +79,7 @@ Runs
 Results
 -------
 
-At commit 526f14e all twelve runs pass. The workload gives 531.25 Mpps and a
+With the RTL of commit 99881a2 all twelve runs pass. The workload gives 531.25 Mpps and a
 largest latency of 21 cycles. Line coverage is 99.2% (714 of 720) and branch
 coverage 98.9% (280 of 283). The mutant figures are given below. The
 gate-level runs of ``signoff`` on the synthesized and final netlists are
@@ -83,9 +87,17 @@ reported with the sign-off run in ``runs/``.
 
 The lines not reached are the default arms of two state machines
 (``ttr_ahb_slave.sv`` and ``ttr_core_access.sv``), which no input can reach,
-and the branch in ``ttr_core_access.sv`` for a request that arrives while the
-core is not ready. That branch needs a request to land during the sweep
-after a core reset, and ``core_reset_access`` has not produced one.
+and the else arm of ``if (live)`` in state ``ST_CAPTURE`` of
+``ttr_core_access.sv``, for a request that has fallen again in the cycle
+after the core took it. By the following argument no input can reach that
+arm either. ``req`` comes
+from a fabric flop and stays high for at least one fabric cycle (2 ns), which
+is longer than two core cycles (1.88 ns). The core edge after the one that
+first caught ``req`` therefore still sees it high, and the synchronized
+``req`` is still high in ``ST_CAPTURE``. A new request can rise while the core
+is still in a table operation only after a fabric reset has cut the request
+before it, and the 16 ns reset and the cycles of the new access outlast that
+operation, so the new request is also taken on its first rise.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

@@ -67,12 +67,15 @@ module ttr_tb;
   localparam real FABRIC_PHASE_NS = 0.37;
   localparam real RESET_MIN_NS = 16.0;
 
-  // An access whose acknowledge was already crossing when the core reset fell may still end with
-  // OKAY, since the acknowledge and core_ready take the same two-stage path. Crossing is two fabric
-  // plus two core cycles.
-  localparam real CROSSING_NS = 6.0;
-
   real period_ns;
+
+  // An access that the core acknowledged before a core reset may still end with OKAY. The ack falls
+  // at the next core edge, and a high ack caught just before it takes three fabric cycles to close
+  // the data phase.
+  function automatic real crossing_ns();
+    return period_ns + 3.0 * 2.0 * FABRIC_HALF_NS;
+  endfunction
+
   real core_next_rise;
   real fabric_next_rise;
   bit clocks_on;
@@ -692,8 +695,8 @@ module ttr_tb;
 
     resets_during = core_resets_seen != resets_before;
     may_error = must_error || (core && (state_before != CORE_UP || resets_during));
-    if (core && resets_during)
-      must_error = op.end_time - core_reset_time > CROSSING_NS;
+    if (core && resets_during && op.end_time - core_reset_time > crossing_ns())
+      must_error = 1;
 
     if (op.resp && !may_error)
       fail($sformatf("%s %03h ended with ERROR", write ? "write to" : "read of", address));
@@ -708,7 +711,7 @@ module ttr_tb;
           model.staging[i] = staging_before[i];
           model.staging_known[i] = known_before[i];
         end
-        if (resets_during)
+        if (resets_during && !decode_error)
           model.forget_staging();
       end
       return;
@@ -728,7 +731,7 @@ module ttr_tb;
       return;
     if (address == ADDR_STATUS) begin
       if (op.rdata[0]) begin
-        if (in_core_reset && $realtime - core_reset_time > 8.0)
+        if (in_core_reset && op.end_time - core_reset_time > crossing_ns())
           fail("STATUS.READY is 1 during core reset");
         if (!in_core_reset && core_cycle < release_cycle + SWEEP_CYCLES)
           fail("STATUS.READY is 1 before the table sweep could finish");
@@ -2590,10 +2593,7 @@ module ttr_tb;
     tunnel_entry_t staged;
     logic [31:0] word;
     real delay;
-    real okay_first;
-    real okay_last;
     int before_end;
-    int okay;
     int changed;
     int overwritten;
     int reloaded;
@@ -2666,7 +2666,6 @@ module ttr_tb;
 
     for (int access = 0; access < 2; access++) begin
       before_end = 0;
-      okay = 0;
       overwritten = 0;
       for (int step = 0; step < 49; step++) begin
         delay = 4.0 + 0.25 * step;
@@ -2678,12 +2677,8 @@ module ttr_tb;
         cut_refused_access(access == 1, delay, op);
         if (core_reset_time < op.end_time)
           before_end++;
-        if (!op.resp) begin
-          if (okay == 0)
-            okay_first = delay;
-          okay_last = delay;
-          okay++;
-        end
+        if (!op.resp)
+          fail($sformatf("%s cut at %0.2f ns ended with OKAY", names[access], delay));
 
         // staging buffer untouched
         if (access == 1) begin
@@ -2705,9 +2700,6 @@ module ttr_tb;
       end
       note($sformatf("%s cut 49 times from 4.00 to %0.2f ns, %0d times before the transfer ended", names[access],
                      delay, before_end));
-      if (okay > 0)
-        note($sformatf("%s ended with OKAY %0d times, cut from %0.2f to %0.2f ns", names[access], okay, okay_first,
-                       okay_last));
       if (overwritten > 0)
         note($sformatf("%s changed DATA0-DATA7 %0d times", names[access], overwritten));
       if (before_end == 0)
