@@ -102,11 +102,11 @@ operation, so the new request is also taken on its first rise.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-At commit 526f14e the mutants are caught 27 of 30 times over all modules
-and 19 of 20 times in control logic, against bars of 26 and 14. Before that
-commit the check could not start: the VTEP address write, a part-select at
-128·entry + 32·word, came out of Yosys in a form that Verilator simulated
-differently, so with no mutant on every tunnel packet of the workload ended
+With the RTL of commit 99881a2 (CI at cc02546) the mutants are caught 27 of
+30 times over all modules and 19 of 20 times in control logic, against bars
+of 26 and 14. Before commit 526f14e the check could not start: the VTEP
+address write, a part-select at 128·entry + 32·word, came out of Yosys in a
+form that Verilator simulated differently, so with no mutant on every tunnel packet of the workload ended
 as a VTEP exception. The write now decodes entry and word with constant
 selects, and Yosys's equivalence check (``equiv_simple`` and
 ``equiv_induct``) finds the whole design equal to the one before.

@@ -319,3 +319,13 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - 0
      - 31 router markers after the hold ECO (three shorts); not signed off
      - 49,065
+   * - 32 core reset repair, scan_en budget, clean rebuild
+     - 99881a2, flow caf1514 (empty build folder, one piece)
+     - hold ECO when recorded; sign-off not reached
+     - 61,479 placed
+     - -35.5 after the first ECO
+     - -0.07
+     - -4.2 after the first ECO
+     - 0
+     - 9 router violations after the hold ECO's second route
+     - 48,984

@@ -19,62 +19,41 @@ cells in blue, the SRAM macros in red. The stream enters on the west, the
 tunnel table fills the east half, and the channels between the macro pairs
 carry the compare logic.
 
-**Status.** The block is not signed off as a whole. `signoff run` passes
-on the routed layout, but two of the project's own checks fail: the clock
-tree's skew and insertion targets, and the trunk-layer rule. Both misses
-stand in `signoff/pending` with their figures, so `make signoff` fails.
+**Status.** The block is not signed off. Commit 99881a2 changed the RTL (a
+core reset no longer clears the crossing's error flag, which could turn an
+ERROR into OKAY and overwrite DATA0-DATA7) and the shift SDC (`scan_en` is
+timed against its 2 ns budget instead of being held by case analysis), so
+the layout is being built again from synthesis. That pass, run 32
+(`runs/32-core-reset-repair.rst`), had not reached the sign-off when this
+commit was made, and no layout of the current RTL has been signed off.
 
-The latest full pass is run 29 (`runs/29-trunk-measures.rst`). `make
-signoff` built it in a clean clone under the checkout from an empty build
-folder, through GDS, the hand-off views, the whole sign-off and the own
-checks. It was stopped once, in its first global route, after a change to
-the tree stage, and started again in the same folder, where it rebuilt
-from the tree stage on. Synthesis to placement ran at f93ca1a, the tree
-stage and routing at 776ce03, and the ECO stages on at b39ebb6, and none
-of these commits changes an input of an earlier stage. Its placement
-database is byte for byte the one run 27 took from run 20. Run 26 remains
-the pass that ran in one piece, with run 25's flow. Run 29 ended with
+Run 32 is `make signoff` in one piece, started in a clean clone at caf1514
+from an empty build folder, with eight threads. The later commits change
+only the testbench, the documents and the run records, and were pulled
+into the clone before its sign-off step. Up to the first ECO it ended every
+stage clean: no global-route overflow, 0 detailed-route violations, WNS
+0.0 ps and hold +5.4 ps after the tree stage. The first ECO ended at WNS
+-35.5 ps and hold -4.2 ps on its own extraction, with 4 router markers, and
+the hold ECO, which repairs both again, was still routing when this
+commit was made: its first route and first combined pass left the same 9
+violations (three places, one of them a short at a new slew buffer), and
+the passes after them were still to come.
+
+The figures in the table are those of run 29, the latest layout that went
+through the whole sign-off. It was built from the previous RTL freeze
+(526f14e), which has the crossing fault, and with `scan_en` held by case
+analysis in both modes, so its table describes that design and not the
+current one. Run 29 ended with
 
     SIGNOFF PASS ttr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-with setup at +14.3 ps and hold at +4.6 ps in both modes and at every
-corner, and the record check found its figures in line with run 27's in
-`runs/signoff.csv`. Of the nine own checks, the rule report and the clock
-tree check fail, and idle power, the gated share, the SLVT share, scan
-shift, the reset check, the floorplan check and the fault check pass.
-`make signoff` ran them after the sign-off and
-ended with "2 of 9 own checks and the sign-off run failed", so it exits
-with an error. The same commands run by hand on that database while the
-sign-off ran gave the same verdicts. From the restart at the tree stage to
-its end `make signoff` took 4 hours 40 minutes.
+and the project's rule report and clock tree check failed on it (20 trunk
+segments below M6, and the tree's skew and insertion targets), so `make
+signoff` failed. Run 31, on the same RTL, added a repair of the trunk wire
+below M6 to the hold ECO and held all three rules on its final layout, but
+it left router shorts and was stopped before the sign-off.
 
-Run 29 obstructs the tracks beside the M6 and M7 supply wires from global
-route to the last ECO and lines up the buffers of one trunk net that sit 2
-to 5 um apart. The trunk segments below M6 fell from 60 (run 27) to 20, and
-the hold ECO left no router marker. The clock tree came out worse than run
-27's: 88.9 ps of skew at SS and 71.6 ps at FF, and 376.1 ps of insertion
-delay, with the register file's far branch latest again. A trial that
-lined up each trunk net's driver with its buffers as well (run 30,
-`runs/30-driver-line-up.rst`) left as many trunk segments below M6 at the
-detailed route, and was taken out again.
-
-Run 31 (`runs/31-trunk-repair.rst`) adds a repair of the trunk wire below
-M6 to the hold ECO (`flow/trunk_repair.tcl`): the leaf buffer of a short
-trunk link moves beside its driver, and other trunk nets below M6 are
-routed again with their lower layer obstructed beside the old segment.
-`make signoff` ran it in one piece from a clean clone. Up to the first ECO
-it repeated run 29's figures. The hold ECO took the trunk segments below
-M6 from 20 to 0, and the rule report passes all three rules on its final
-layout, but the stage also left router markers: two shorts on clock nets
-that the marker passes do not route again, one of them on M2 between a
-moved leaf buffer's net and a signal net, and a third short between two
-signal nets. The shorts would fail LVS, so run 31 was stopped after the
-finish stage, before the hand-off views and sign-off. The current commit
-also routes the clock nets at markers again in the repair's passes. Tried
-by hand on run 31's hold ECO database with the same loop, one such pass
-routed 31 nets again and ended at 0 markers with all three rules held, but
-the current commit has not yet run in a full pass, so run 29 remains the
-latest signed-off layout.
+Figures from run 29 describe the previous RTL freeze (see the status above).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -83,10 +62,11 @@ latest signed-off layout.
 | fabric clock, 60 ps uncertainty | 2 ns | setup and hold met; port registers within 48.0 ps of their mean (limit 100 ps) | run 29 sign-off |
 | core clock port registers against the mean arrival | 47.1 ps | met: 26.4 ps at SS, 22.9 ps at TT, 22.0 ps at FF | run 29 sign-off |
 | scan shift at 100 MHz | met | setup and hold met; all 16 chains shift correctly in simulation of the final netlist with ideal clocks | run 29 sign-off and `scripts/scan_shift.sh` |
-| packet rate | 531 Mpps | 531.25 Mpps | bench `workload` at 526f14e |
-| last header beat to `desc_valid`, `desc_ready` high | 26 cycles | 22 at most, for a one-beat packet whose descriptor reaches the queue as the one before it is taken; `workload` prints 21 with nothing queued ahead (20 for two-beat packets) | bench `workload` at 526f14e, `doc/interface.rst` |
-| outline | 1.4:1 at 46% | 262.224 x 187.110 um core, 1.401, 46.02% | run 05 floorplan |
-| pin edges, macro orientation, chains | plan | all 25 floorplan and scan checks pass | run 29, `flow/check_floorplan.tcl` |
+| packet rate | 531 Mpps | 531.25 Mpps | bench `workload` in CI at cc02546 |
+| last header beat to `desc_valid`, `desc_ready` high | 26 cycles | 22 at most, for a one-beat packet whose descriptor reaches the queue as the one before it is taken; `workload` prints 21 with nothing queued ahead (20 for two-beat packets) | bench `workload` in CI at cc02546, `doc/interface.rst` |
+| outline | 1.4:1 at 46% | 261.792 x 187.110 um core, 1.399, 46.03% | run 32 floorplan |
+| pin edges, macro orientation, chains | plan | all 25 floorplan and scan checks pass | run 32 placement, `flow/check_floorplan.tcl` |
+| `scan_en` in shift mode | 2 ns each way at 100 MHz | not yet measured on a routed layout; run 32's placed database passes `signoff run --early` with the shift SDC that times it | run 32 |
 | signal layers | M1 to M7 | M2 to M7 | run 29 sign-off |
 | static IR drop per rail | 2.5% | 0.84% on VDD, 1.34% on VSS with the specification's macro powers (estimate: typical-only SRAM views) | run 29 sign-off |
 | slew and capacitance | 320 ps | met at every corner, 314.0 ps at worst (`req_data[39]/SI`, SS) | run 29 sign-off |
@@ -104,31 +84,57 @@ apply.
 
 ## RTL freeze
 
-The RTL is frozen at commit 526f14e. Synthesis of that commit gives 61,071
-cells. The floorplan derived from it at 46% starting utilization
-(standard-cell area of the scan-inserted netlist plus the twelve macros,
-over the core) has a core of 262.224 x 187.110 um (49,065 um2, aspect
-1.401) and a die of 279.504 x 204.390 um (57,128 um2). From here on an RTL
-change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 99881a2, where a core reset no longer clears the
+crossing's error flag. Synthesis of that commit gives 60,680 cells. The
+floorplan derived from it at 46% starting utilization (standard-cell area of
+the scan-inserted netlist plus the twelve macros, over the core) has a core
+of 261.792 x 187.110 um (48,984 um2, aspect 1.399, 46.03%) and a die of
+279.072 x 204.390 um (57,039 um2). The earlier freeze, 526f14e, gave 61,071
+cells and a core of 262.224 x 187.110 um, and runs 05 to 31 were built from
+it. From here on an RTL change needs a reason from a report, a review or a
+failing test.
 
 ## What is open
 
-Closed: the function (bench, coverage, 90% of mutants and 95% of control
-mutants killed, gate-level runs on the synthesized and final netlists,
-equivalence, the RTL comparison, structure, crossings), the packet rate and
-latency, the outline, placement, macros, grid, routing, DRC, LVS, power and
-static IR drop, parasitics, the constraints and exceptions, setup and hold
-in every mode and at every corner, slew and capacitance, the clock-pin
-slew, the port budgets, the port registers of both clocks, the SLVT and
-gated shares, idle power, scan shift and the four-state reset check. CI
-passed 15 of 15 steps through `.ci/run` in a clean clone of 398b114 in
-29.0 minutes, while run 31's hold ECO shared the machine. The commits
-after it change the hold ECO's scripts, which CI does not run, the
-documents, the run records and the pending list.
+Closed on the current RTL: the bench (every run, including the refused
+accesses cut by a core reset), coverage (714 of 720 lines, 280 of 283
+branches), mutants (27 of 30 and 19 of 20 in control logic), the packet
+rate and latency, the outline, the floorplan and scan checks and `signoff
+run --early` on run 32's placed database. CI passed 15 of 15 steps through
+`.ci/run` in a clean clone of cc02546 in 36.6 minutes, while run 32's
+detailed route shared the machine. The commits after it change only
+documents and run records.
+
+Closed on run 29's layout of the previous RTL, and to be shown again on
+run 32: the gate-level runs, equivalence, the RTL comparison, structure,
+crossings, placement, macros, grid, routing, DRC, LVS, power and static IR
+drop, parasitics, the constraints and exceptions, setup and hold in every
+mode and at every corner, slew and capacitance, the clock-pin slew, the port
+budgets, the port registers of both clocks, the SLVT and gated shares, idle
+power, scan shift and the four-state reset check.
 
 Open (the clock tree and trunk-layer misses stand in `signoff/pending` with
 their figures):
 
+- Sign-off of the current RTL. Run 32 had not reached it when this commit
+  was made, so the whole `signoff run`, the `scan_en` budget in shift mode
+  and the project's own checks have not run on a layout of 99881a2.
+- The ECO routes cover the whole block. In run 32 the router's first two
+  iterations took about 13 minutes each in every ECO route, however few
+  nets were touched, so each route costs about half an hour and the hold
+  ECO's passes decide how long `make signoff` takes. In run 32 the hold
+  ECO's first combined pass left the same nine violations as the route
+  before it (a short at a new slew buffer on M2, and end-of-line spacing
+  on M5 beside way 0's read data), so routing the same nets again did not
+  move them, and the passes after it were still running.
+- Each reset synchronizer asserts at once, so a reset pin that falls within
+  the setup time of the clock edge that would load a register without a
+  reset (DATA0-DATA7, the crossing's payloads) can leave part of its bits
+  loaded (`doc/verification.rst`, Weak points).
+- After a TABLE_CMD that ends with ERROR during a core reset and was not
+  refused at decode, the reference model forgets DATA0-DATA7 rather than
+  checking that they are unchanged, as the interface document states. The
+  refused commands are checked directly by `core_reset_access`.
 - The clock tree's own targets (the specification's, not the command's):
   core skew 60 ps and insertion 300 ps. Runs 25 and 26 read 81.8 ps at SS
   and 64.5 ps at FF, and 397.7 ps. Run 27's tree stage (root buffer at the
@@ -160,8 +166,8 @@ their figures):
   beside its driver and routes the other nets again with their lower
   layer obstructed beside the old segment, and it took the count to 0,
   but it left router shorts on the clock nets it had routed (see the
-  status above). The version of the current commit also routes those
-  clock nets again and has not yet run in a full pass.
+  status above). The current hold ECO also routes those clock nets again,
+  together with the signal nets at markers, and runs in run 32.
 - The hold ECO moves a cell off a router marker that two reroutes left and
   routes its nets again. It cleared run 27's last marker in a trial on
   that database, and in run 29 the reroutes alone ended at 0 markers, so
@@ -243,4 +249,8 @@ run sharing the machine. An ECO stage that the router stops (DRT-1231) runs
 again in a new session, which adds about 20 minutes each time. In run 29
 the first ECO stopped twice and took 76 minutes, and the tree stage took
 7.5, global route 27 and detailed route 56 minutes, the hold ECO 31 and
-the hand-off views 8.
+the hand-off views 8. In run 32, alone on the machine apart from one CI
+run, synthesis took 1.3 minutes, floorplan and grid 2.8, placement 15.8,
+the tree stage 7.7, global route 32.9, detailed route 79.3 and the
+extraction and first ECO 55, and each route of the hold ECO about half an
+hour.
