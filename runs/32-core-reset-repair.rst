@@ -90,7 +90,40 @@ Hold ECO
 --------
 
 The hold ECO found 23 trunk nets with wire below M6, moved 8 leaf and
-trunk buffers beside their drivers and put 814 fences beside 35 segments.
-Its first route ended at 9 router violations. The first combined pass
-then found 6 trunk nets still below M6 (15 segments, 325 fences) and 5
-signal nets at markers, and routed 75 nets again.
+trunk buffers beside their drivers (one of them the free-running
+``core_clk_free_buffer``) and put 814 fences beside 35 segments. Its first
+route, of 66 nets, ended at 9 router violations in three places::
+
+    Short  net:_15094_ net:eco_hold_slew_0_net                      M2 at (166.099, 109.116)
+    Short  obstruction net:net13453                                 M5 at (155.616, 172.559)
+    Lef58SpacingEndOfLine  rdata[107] of way 0 bank 1, net13434     M5 at (172.128, 109.585)
+
+The two combined passes after it did not move them::
+
+    pass 2: 6 trunk nets below M6, 0 clock nets and 5 signal nets at markers, 75 nets in all
+    325 fence obstructions beside 15 segments
+    pass 3: 6 trunk nets below M6, 0 clock nets and 5 signal nets at markers, 55 nets in all
+    384 fence obstructions beside 18 segments
+
+Each pass routed the same nets again and ended with the same nine
+violations, and the trunk segments below M6 went from 35 to 15 and then
+to 18, in the same six nets. Those nets kept the guides of the first
+route, which were already lifted to M6 and M7 (``0 guides of 6 touched
+trunk nets moved to M6 and M7``), so the lifting had nothing to do, and
+the fences of 1 um on either side only moved the M5 pieces. Whether the
+router left the guides for them was not read.
+The longest is a 22.9 um run of ``clknet_2_2__leaf_u_back.tunnel_gated_clk``
+on M5 at x = 230.7 um, beside the tunnel table's way 0 macros. A pass that
+ends with the markers it started with should go on to the cell moves at
+once, and the trunk nets need another cure than fences. The first move
+pass moved ``eco_hold_slew_0`` and ``_90565_`` off the M2 and M5 markers
+and was routing when this record was written (21:35, five hours into the
+run).
+
+Not run
+-------
+
+When this record was written the hold ECO was still running, so the
+finish stage, the GDS, the hand-off views, the sign-off, the project's own
+checks and the ``scan_en`` figure in shift mode had not been reached. The
+run goes on in its clone, and its results are to be added here.

@@ -327,5 +327,5 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - -0.07
      - -4.2 after the first ECO
      - 0
-     - 9 router violations after the hold ECO's second route
+     - 9 router violations after the hold ECO's third route
      - 48,984

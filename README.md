@@ -35,9 +35,10 @@ stage clean: no global-route overflow, 0 detailed-route violations, WNS
 0.0 ps and hold +5.4 ps after the tree stage. The first ECO ended at WNS
 -35.5 ps and hold -4.2 ps on its own extraction, with 4 router markers, and
 the hold ECO, which repairs both again, was still routing when this
-commit was made: its first route and first combined pass left the same 9
-violations (three places, one of them a short at a new slew buffer), and
-the passes after them were still to come.
+commit was made: its first route and both combined passes left the same 9
+router violations in three places (one a short at a new slew buffer), the
+trunk segments below M6 went from 35 to 15 and then 18, and the first pass
+that moves cells off the markers was running.
 
 The figures in the table are those of run 29, the latest layout that went
 through the whole sign-off. It was built from the previous RTL freeze
@@ -123,10 +124,11 @@ their figures):
   iterations took about 13 minutes each in every ECO route, however few
   nets were touched, so each route costs about half an hour and the hold
   ECO's passes decide how long `make signoff` takes. In run 32 the hold
-  ECO's first combined pass left the same nine violations as the route
-  before it (a short at a new slew buffer on M2, and end-of-line spacing
-  on M5 beside way 0's read data), so routing the same nets again did not
-  move them, and the passes after it were still running.
+  ECO's two combined passes left the same nine violations as the route
+  before them (a short at a new slew buffer on M2, a short against an
+  obstruction and end-of-line spacing on M5), so routing the same nets
+  again did not move them, and the trunk nets, whose guides already lay on
+  M6 and M7, kept 15 and then 18 segments on M5 beside their fences.
 - Each reset synchronizer asserts at once, so a reset pin that falls within
   the setup time of the clock edge that would load a register without a
   reset (DATA0-DATA7, the crossing's payloads) can leave part of its bits
