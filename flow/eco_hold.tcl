@@ -50,54 +50,45 @@ puts "[llength $marker_nets] signal nets at the first ECO's router markers"
 # reserved M6 track. Every trunk net with such wire is routed again on
 # guides lifted to M6 and M7, after the sink buffer of each short link has
 # moved beside the cell at its other end. A segment that is not such a
-# link gets fences on its own layer for the route. In run 31 this route and
-# one pass of the loop below took the count from 20 to 0.
+# link gets fences on its own layer for the route. In run 32 this route
+# took the count from 35 to 15.
 set trunk_nets [ttr_trunk_repair_nets]
 puts "[llength $trunk_nets] trunk nets with wire below M6 away from their pins"
 ttr_eco_reroute $before $report_dir [lsort -unique [concat $marker_nets $trunk_nets]]
 puts "[ttr_remove_fences $::ttr_fences] fence obstructions removed"
 
-# What this route left is routed again, twice at most: trunk wire below
-# M6, the clock and signal nets at router markers, and the nets that have a
-# wire within 0.5 um of a marker. In run 14 three passes over the marker
-# nets alone left the short between net3509 and net11368 where it was, and
-# in run 31 passes that left out the clock nets kept two shorts of clock
-# nets through four routes. One such pass on run 31's last database took
-# 140 router violations to 0.
+# what the route left
+# In run 32 two more routes of the same nets with the trunk fences set
+# again left the same nine markers. Five were at the end of a fence, which
+# the router saw as an obstruction, and the others at a new slew buffer and
+# at a macro output's wire. The passes after the first route therefore set
+# no fences, and a trunk net is routed again only where a marker names it.
+# A cell with a pin on a marker net within 1 um of a marker moves to the
+# nearest free stretch of row at least two sites away (in run 27 an M2
+# short between src_addr_c17[4] and net9651 stayed through three routes of
+# both nets and their neighbours). The nets at the markers and the signal
+# nets within 0.5 um of one are routed again, twice at most.
 for {set pass 1} {$pass <= 2} {incr pass} {
-  if {![ttr_marker_trunk_pass $report_dir "pass [expr {$pass + 1}]"]} {
+  set report $report_dir/route_drc.rpt
+  set clock_nets [ttr_marker_clock_nets $report]
+  set marker_nets [ttr_marker_nets $report]
+  if {[llength $clock_nets] + [llength $marker_nets] == 0} {
     break
   }
-}
-
-# cells at the markers moved
-# In run 27 an M2 short between src_addr_c17[4] and net9651 stayed through
-# three routes of both nets and their neighbours. A cell with a pin on a
-# marker net within 1 um of a marker that is still left moves to the
-# nearest free stretch of row at least two sites away, and its nets are
-# routed again, twice at most.
-for {set pass 1} {$pass <= 2} {incr pass} {
-  set cells [ttr_cells_at_markers $report_dir/route_drc.rpt 1.0]
-  if {[llength $cells] == 0} {
-    break
-  }
-  set marker_nets [ttr_marker_nets $report_dir/route_drc.rpt]
-  file rename -force $report_dir/route_drc.rpt $report_dir/route_drc_move$pass.rpt
+  set nearby [ttr_nets_near_markers $report 0.5]
+  set cells [ttr_cells_at_markers $report 1.0]
+  file rename -force $report $report_dir/route_drc_pass$pass.rpt
   set before [ttr_eco_snapshot]
+  global_route -start_incremental
   foreach inst $cells {
     lassign [ttr_move_to_free_spot $inst] x y
     puts [format "%s moved to %.3f %.3f, off a router marker" [$inst getName] \
       [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]]
   }
-  global_route -start_incremental
-  ttr_eco_reroute $before $report_dir $marker_nets
-}
-
-# the same passes after the moves
-for {set pass 1} {$pass <= 2} {incr pass} {
-  if {![ttr_marker_trunk_pass $report_dir "trunk pass $pass"]} {
-    break
-  }
+  set nets [lsort -unique [concat $clock_nets $marker_nets $nearby]]
+  puts "pass $pass: [llength $cells] cells moved, [llength $clock_nets] clock nets and\
+    [llength $marker_nets] signal nets at markers, [llength $nets] nets in all"
+  ttr_eco_reroute $before $report_dir $nets
 }
 puts "[llength [ttr_trunk_strays]] trunk segments below M6 away from the pins"
 

@@ -445,10 +445,10 @@ proc ttr_trunk_repair_nets {} {
   return $nets
 }
 
-# Clock nets named in a detailed router marker report. The marker passes
-# route only signal nets again, and in run 31 two markers of the trunk
-# repair stayed on clock nets: the leaf net of a moved buffer shorted on M2
-# and a trunk net against a cell blockage on M5.
+# Clock nets named in a detailed router marker report. In run 31 two
+# markers of the trunk repair stayed on clock nets, the leaf net of a moved
+# buffer shorted on M2 and a trunk net against a cell blockage on M5, while
+# the passes after it routed only signal nets again.
 proc ttr_marker_clock_nets {report} {
   set block [ord::get_db_block]
   set nets {}
@@ -469,27 +469,4 @@ proc ttr_marker_clock_nets {report} {
   }
   close $channel
   return [lsort -unique $nets]
-}
-
-# One pass over what the last route left. Trunk wire below M6, the clock
-# and signal nets at router markers, and the signal nets within 0.5 um of a
-# marker are routed again together. Returns 0 when there was nothing to do.
-proc ttr_marker_trunk_pass {report_dir label} {
-  set report $report_dir/route_drc.rpt
-  set clock_nets [ttr_marker_clock_nets $report]
-  set marker_nets [ttr_marker_nets $report]
-  if {[llength [ttr_trunk_strays]] == 0 && [llength $clock_nets] == 0 && [llength $marker_nets] == 0} {
-    return 0
-  }
-  set nearby [ttr_nets_near_markers $report 0.5]
-  set before [ttr_eco_snapshot]
-  global_route -start_incremental
-  set trunk_nets [ttr_trunk_repair_nets]
-  set nets [lsort -unique [concat $trunk_nets $clock_nets $marker_nets $nearby]]
-  puts "$label: [llength $trunk_nets] trunk nets below M6, [llength $clock_nets] clock nets and\
-    [llength $marker_nets] signal nets at markers, [llength $nets] nets in all"
-  file rename -force $report $report_dir/route_drc_[string map {" " _} $label].rpt
-  ttr_eco_reroute $before $report_dir $nets
-  puts "[ttr_remove_fences $::ttr_fences] fence obstructions removed"
-  return 1
 }
