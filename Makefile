@@ -18,9 +18,10 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SDC = flow/constraints/ttr_func.sdc flow/constraints/ttr_shift.sdc
 
 # A stage's scripts are its own, the flow/*.tcl files it names, and the SDC
-# when it calls read_mode_sdc.
+# of each mode that it reads (both for a mode held in a variable).
 stage_scripts = $(1) $(sort $(filter-out $(1),$(wildcard $(shell grep -ho 'flow/[a-z_]*\.tcl' $(1))))) \
-  $(if $(shell grep -l read_mode_sdc $(1)),$(SDC))
+  $(if $(shell grep -l 'read_mode_sdc \(func\|\$$\)' $(1)),flow/constraints/ttr_func.sdc) \
+  $(if $(shell grep -l 'read_mode_sdc \(shift\|\$$\)' $(1)),flow/constraints/ttr_shift.sdc)
 
 # A stage writes its log under $(LOGS), and the last lines are printed when it fails.
 stage = mkdir -p $(LOGS) $(REPORTS)/$(1) && { $(2) > $(LOGS)/$(3).log 2>&1 || { tail -n 40 $(LOGS)/$(3).log; exit 1; }; }
@@ -36,7 +37,7 @@ eco_stage = mkdir -p $(LOGS) $(REPORTS)/$(1) && rm -f $(REPORTS)/$(1)/access_pin
     mv $(LOGS)/$(3).log $(LOGS)/$(3)_stop$$attempt.log; \
   done
 
-.PHONY: signoff handoff check-abstract-cases picture picture-routed synth floorplan pdn place cts global_route route eco eco_hold finish gds early bench mutants check check-sdc check-slvt check-gating check-layout check-faults ci ci-bench ci-mutants ci-early ci-floorplan-check ci-logs clean FORCE
+.PHONY: signoff handoff check-abstract-cases picture picture-routed scan-enable-report synth floorplan pdn place cts global_route route eco eco_hold finish gds early bench mutants check check-sdc check-slvt check-gating check-layout check-faults ci ci-bench ci-mutants ci-early ci-floorplan-check ci-logs clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -174,6 +175,13 @@ own-reset-x:
 
 own-floorplan: $(FINAL)
 	$(OPENROAD) flow/check_floorplan.tcl
+
+# Worst paths from scan_en in shift mode, for the README's table. The
+# sign-off run times them with every other path of the mode.
+scan-enable-report: $(FINAL) $(HANDOFF)/ttr.spef
+	@mkdir -p $(OWN)
+	DESIGN=$< SPEF=$(HANDOFF)/ttr.spef $(OPENROAD) scripts/scan_enable_paths.tcl > $(OWN)/scan_enable_paths.rpt
+	grep '^scan_en' $(OWN)/scan_enable_paths.rpt
 
 # Each own layout check must fail on a damaged copy of its input. The idle
 # power script plants its four faults itself and passes when each one fails.
