@@ -64,6 +64,7 @@ set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
 # drives the pin against each domain's own shift clock. Run 32's sign-off
 # read -1.98 ns on scan_en to req_wdata[2]/SE for that reason.
 set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+# as above, fabric to core
 set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # functional ports
