@@ -60,12 +60,14 @@ set_input_delay {*}$fabric_outside -max 2000 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
 # Each of the two delays above times the flops of its own domain. Paired
 # with the flops of the other domain they would fall under the crossing
-# bound below, one core period for a 2 ns input delay, although the tester
-# drives the pin against each domain's own shift clock. Run 32's sign-off
-# read -1.98 ns on scan_en to req_wdata[2]/SE for that reason.
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+# bound below, one core period, which no 2 ns input delay can meet,
+# although the tester drives the pin against each domain's own shift
+# clock. Those pairs are bounded by one shift period instead. Run 32's
+# sign-off read -1.98 ns on scan_en to req_wdata[2]/SE under the core
+# period.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
 # as above, fabric to core
-set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # functional ports
 # They keep their functional budgets, so nothing is left unconstrained.
