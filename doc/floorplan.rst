@@ -547,7 +547,12 @@ port budgets count from the built tree's mean arrival, and setup and hold
 are repaired. ``scan_en`` is left free during repair, with the tester's
 minimum delay of 0 from the mean clock arrival, so the scan paths and the
 ``scan_en`` tree get hold buffers for the shift mode as well. Its setup is
-timed only in shift mode, against the 2 ns budget at 100 MHz. The global router is given M6 and
+timed only in shift mode, against the 2 ns budget at 100 MHz. The shift
+SDC gives it that delay against each clock. Each delay also reaches the
+other clock's flops, and those paths are bounded by one shift period,
+since the crossing bound of one core period would need the tester's 2 ns
+to fit in 941 ps.
+The global router is given M6 and
 M7 for clock nets that drive no register or macro, and M2 to M7 for leaf
 nets and signals. It does not hold trunk nets to that range: in run 08,
 178 of 199 trunk nets had guides on M2 to M5 away from their pins. At the
@@ -585,11 +590,13 @@ short runs on M5 where M7 is taken by other nets, such as the way 1 read
 data that climbs through the tunnel table's column at x = 167 um. Those
 nets are routed again with their layer obstructed on every free track
 within 1 um of the old segment, so that the step has to be made on M7, and
-the obstructions are removed after the route. Each later pass of the
-stage routes again, in one route, the trunk wire still below M6, the clock
-and signal nets that a router marker names, and the signal nets beside the
-markers. It makes two such passes at most before the cells at markers are
-moved and two after. A moved buffer keeps a free site beside cells with
+the obstructions are removed after the route. This route also takes the
+nets at the first ECO's router markers. Routing the same nets again
+with the obstructions set again did not move what it left (run 32), so
+each of the two passes after it moves the standard cells with a pin on a
+marker net within 1 um of a marker two or more sites along their row,
+and routes again the nets at the markers and the signal nets beside them,
+with no obstructions. A moved buffer keeps a free site beside cells with
 pins or blockages on M2.
 
 Checks

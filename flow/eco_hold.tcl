@@ -58,12 +58,11 @@ ttr_eco_reroute $before $report_dir [lsort -unique [concat $marker_nets $trunk_n
 puts "[ttr_remove_fences $::ttr_fences] fence obstructions removed"
 
 # what the route left
-# In run 32 two more routes of the same nets with the trunk fences set
-# again left the same nine markers. Five were at the end of a fence, which
-# the router saw as an obstruction, and the others at a new slew buffer and
-# at a macro output's wire. The passes after the first route therefore set
-# no fences, and a trunk net is routed again only where a marker names it.
-# A cell with a pin on a marker net within 1 um of a marker moves to the
+# In run 32 two more routes of the same nets, with the trunk fences set
+# again, left the same nine markers and moved the trunk wire below M6 only
+# along its fences. The passes after the first route therefore set no
+# fences, and a trunk net is routed again only where a marker names it. A
+# cell with a pin on a marker net within 1 um of a marker moves to the
 # nearest free stretch of row at least two sites away (in run 27 an M2
 # short between src_addr_c17[4] and net9651 stayed through three routes of
 # both nets and their neighbours). The nets at the markers and the signal
