@@ -113,17 +113,15 @@ trunk nets moved to M6 and M7``), so the lifting had nothing to do, and
 the fences of 1 um on either side only moved the M5 pieces. Whether the
 router left the guides for them was not read.
 The longest is a 22.9 um run of ``clknet_2_2__leaf_u_back.tunnel_gated_clk``
-on M5 at x = 230.7 um, beside the tunnel table's way 0 macros. A pass that
+on M5 at x = 230.7 um, in the channel between way 1's high halves. A pass that
 ends with the markers it started with should go on to the cell moves at
 once, and the trunk nets need another cure than fences. The first move
 pass moved ``eco_hold_slew_0`` and ``_90565_`` off the M2 and M5 markers
-and was routing when this record was written (21:35, five hours into the
-run).
+and was routing when the run was stopped, five hours in.
 
 Not run
 -------
 
-When this record was written the hold ECO was still running, so the
-finish stage, the GDS, the hand-off views, the sign-off, the project's own
-checks and the ``scan_en`` figure in shift mode had not been reached. The
-run goes on in its clone, and its results are to be added here.
+The run stopped in the hold ECO, so it reached no finish stage, GDS,
+hand-off view, sign-off or own check here. Run 33 takes it on from its
+first ECO database (``runs/33-hold-eco-moves.rst``).

@@ -321,11 +321,31 @@ with an estimated insertion delay. A dash means the stage was not reached.
      - 49,065
    * - 32 core reset repair, scan_en budget, clean rebuild
      - 99881a2, flow caf1514 (empty build folder, one piece)
-     - hold ECO when recorded; sign-off not reached
+     - hold ECO; stopped in its fourth route
      - 61,479 placed
      - -35.5 after the first ECO
      - -0.07
      - -4.2 after the first ECO
      - 0
      - 9 router violations after the hold ECO's third route
+     - 48,984
+   * - 33 hold ECO with cell moves, scan_en crossing bound
+     - 99881a2, run 32's first ECO, hold ECO ce3ecfe, sign-off at aa0e33e
+     - sign-off
+     - 69,008 final
+     - +5.7 at sign-off
+     - 0
+     - +1.4 at sign-off
+     - 0
+     - router check, kit DRC and LVS clean at sign-off; 9 markers in the hold ECO's own report
+     - 48,984
+   * - 33 trial: signal nets beside the trunk routed again
+     - 99881a2, run 32's first ECO
+     - hold ECO
+     - -
+     - -0.6 after the hold ECO
+     - -0.0006
+     - -2.2 after the hold ECO
+     - 0
+     - 1 router marker after the hold ECO
      - 48,984

@@ -13,72 +13,59 @@ block of about 61,000 cells and twelve SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed database of run 29 after both ECO stages and
+The picture is the routed database of run 33 after both ECO stages and
 before fill, drawn by the two commands of `make picture-routed`: standard
 cells in blue, the SRAM macros in red. The stream enters on the west, the
 tunnel table fills the east half, and the channels between the macro pairs
 carry the compare logic.
 
-**Status.** The block is not signed off. Commit 99881a2 changed the RTL (a
-core reset no longer clears the crossing's error flag, which could turn an
-ERROR into OKAY and overwrite DATA0-DATA7) and the shift SDC (`scan_en` is
-timed against its 2 ns budget instead of being held by case analysis), so
-the layout is being built again from synthesis. That pass, run 32
-(`runs/32-core-reset-repair.rst`), had not reached the sign-off when this
-commit was made, and no layout of the current RTL has been signed off.
+**Status.** The block is not signed off. Run 33 is a layout of the current
+RTL freeze (99881a2), on which `signoff` gives
 
-Run 32 is `make signoff` in one piece, started in a clean clone at caf1514
-from an empty build folder, with eight threads. The later commits change
-only the testbench, the documents and the run records, and were pulled
-into the clone before its sign-off step. Up to the first ECO it ended every
-stage clean: no global-route overflow, 0 detailed-route violations, WNS
-0.0 ps and hold +5.4 ps after the tree stage. The first ECO ended at WNS
--35.5 ps and hold -4.2 ps on its own extraction, with 4 router markers, and
-the hold ECO, which repairs both again, was still routing when this
-commit was made: its first route and both combined passes left the same 9
-router violations in three places (one a short at a new slew buffer), the
-trunk segments below M6 went from 35 to 15 and then 18, and the first pass
-that moves cells off the markers was running.
+    SIGNOFF PASS ttr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The figures in the table are those of run 29, the latest layout that went
-through the whole sign-off. It was built from the previous RTL freeze
-(526f14e), which has the crossing fault, and with `scan_en` held by case
-analysis in both modes, so its table describes that design and not the
-current one. Run 29 ended with
-
-    SIGNOFF PASS ttr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-and the project's rule report and clock tree check failed on it (20 trunk
+and the project's rule report and clock-tree check fail (17 clock trunk
 segments below M6, and the tree's skew and insertion targets), so `make
-signoff` failed. Run 31, on the same RTL, added a repair of the trunk wire
-below M6 to the hold ECO and held all three rules on its final layout, but
-it left router shorts and was stopped before the sign-off.
+signoff` fails. Both misses stand in `signoff/pending` with their figures.
 
-Figures from run 29 describe the previous RTL freeze (see the status above).
+Run 33 is run 32 taken on from its first ECO. Run 32 was `make signoff` in
+one piece from an empty build folder at caf1514, with eight threads, and
+was stopped in the hold ECO, whose passes repeated their markers. The hold
+ECO was changed (ce3ecfe), and `make signoff` was started again in the same
+clone and build folder, where the content stamps of every earlier stage
+were unchanged. Its sign-off then failed in shift mode only: the 2 ns
+`scan_en` delay against one clock also reached the other clock's flops,
+under the one-core-period bound between the clocks. The shift SDC now
+bounds those pairs by one shift period (aa0e33e). No layout stage reads the
+shift SDC, so the hand-off views and the sign-off were run again on the
+same layout. No run from an empty build folder has been made since
+caf1514. The figures below are run 33's, with the flow at aa0e33e; the
+commit after it changes a comment in `flow/eco_hold.tcl`, the documents
+and the run records (`runs/33-hold-eco-moves.rst`).
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV, 28 ps uncertainty | 941.176 ps, WNS >= 0 | met, +14.3 ps | run 29 sign-off |
-| hold at SS and FF, both modes | met | met at every corner in both modes, +4.6 ps | run 29 sign-off |
-| fabric clock, 60 ps uncertainty | 2 ns | setup and hold met; port registers within 48.0 ps of their mean (limit 100 ps) | run 29 sign-off |
-| core clock port registers against the mean arrival | 47.1 ps | met: 26.4 ps at SS, 22.9 ps at TT, 22.0 ps at FF | run 29 sign-off |
-| scan shift at 100 MHz | met | setup and hold met; all 16 chains shift correctly in simulation of the final netlist with ideal clocks | run 29 sign-off and `scripts/scan_shift.sh` |
-| packet rate | 531 Mpps | 531.25 Mpps | bench `workload` in CI at cc02546 |
-| last header beat to `desc_valid`, `desc_ready` high | 26 cycles | 22 at most, for a one-beat packet whose descriptor reaches the queue as the one before it is taken; `workload` prints 21 with nothing queued ahead (20 for two-beat packets) | bench `workload` in CI at cc02546, `doc/interface.rst` |
+| core clock at SS, 0.63 V, 100 C, OCV, 28 ps uncertainty | 941.176 ps, WNS >= 0 | met, +5.7 ps | run 33 sign-off |
+| hold at SS and FF, both modes | met | met at every corner in both modes, +1.4 ps at worst (FF) | run 33 sign-off |
+| fabric clock, 60 ps uncertainty | 2 ns | setup and hold met; port registers within 57.8 ps of their mean at most (limit 100 ps) | run 33 sign-off |
+| core clock port registers against the mean arrival | 47.1 ps | met at every corner (sign-off `clocks`, 16 of 16 items) | run 33 sign-off |
+| scan shift at 100 MHz | met | setup and hold met; all 16 chains shift correctly in simulation of the final netlist with ideal clocks | run 33 sign-off and `scripts/scan_shift.sh` |
+| `scan_en` in shift mode | 2 ns each way at 100 MHz | met with a 2 ns input delay against each clock: worst setup slack 7,075.7 ps at SS (`req_wdata[2]/SE`), worst hold slack 69.6 ps at FF (`result_data[105]/SE`) | run 33 sign-off, `scripts/scan_enable_paths.tcl` (`make scan-enable-report`) |
+| packet rate | 531 Mpps | 531.25 Mpps | bench `workload` in CI at aa0e33e |
+| last header beat to `desc_valid`, `desc_ready` high | 26 cycles | 22 at most, for a one-beat packet whose descriptor reaches the queue as the one before it is taken; `workload` prints 21 with nothing queued ahead (20 for two-beat packets) | bench `workload` in CI at aa0e33e, `doc/interface.rst` |
 | outline | 1.4:1 at 46% | 261.792 x 187.110 um core, 1.399, 46.03% | run 32 floorplan |
-| pin edges, macro orientation, chains | plan | all 25 floorplan and scan checks pass | run 32 placement, `flow/check_floorplan.tcl` |
-| `scan_en` in shift mode | 2 ns each way at 100 MHz | not yet measured on a routed layout; run 32's placed database passes `signoff run --early` with the shift SDC that times it | run 32 |
-| signal layers | M1 to M7 | M2 to M7 | run 29 sign-off |
-| static IR drop per rail | 2.5% | 0.84% on VDD, 1.34% on VSS with the specification's macro powers (estimate: typical-only SRAM views) | run 29 sign-off |
-| slew and capacitance | 320 ps | met at every corner, 314.0 ps at worst (`req_data[39]/SI`, SS) | run 29 sign-off |
-| slew at every clock pin, typical corner | 60 ps | met, 23.4 ps at most | run 29 sign-off |
-| clock skew and insertion (the specification's own targets) | core 60 ps skew, 300 ps insertion; fabric 80 ps skew | not met: core 88.9 ps at SS, 71.6 ps at FF, 376.1 ps, with the latest registers behind the register file's far east branch (best: 72.0 ps, 56.8 ps and 360.1 ps in run 27); fabric 75.8 ps at SS | run 29, `scripts/check_clock_tree.tcl` |
-| SLVT share | 28% of cells | 4.3% of 68,413 cells | run 29, `scripts/slvt_share.py` |
-| idle power / full load | 15% | 3.3% (1.379 of 41.701 mW, standard cells, SS) | run 29, `scripts/idle_power.sh` |
-| core flops behind clock gates | 90% | 99.3% (15,283 of 15,386) | run 29, `scripts/gated_share.py` |
-| three manufacturability rules after the last ECO | held | padding and reserved tracks held; trunk layers not met in a signed-off layout: 20 clock trunk segments below M6 more than 2 um from a pin (26.3 um, against 8,816 um on M6 and M7). All three held on run 31's final layout, which has router shorts and was not signed off | run 29 and run 31, `scripts/check_rules.tcl` |
-| DRC, LVS, routing | clean | kit DRC and LVS clean; router rule check clean; 0 markers in the detailed router's own report after the hold ECO | run 29 sign-off and hold ECO |
-| no control output unknown after reset | met | met in Icarus from an all-unknown start | run 29, `scripts/reset_x_check.sh` |
+| pin edges, macro orientation, chains | plan | all 25 floorplan and scan checks pass | run 33, `flow/check_floorplan.tcl` |
+| signal layers | M1 to M7 | M2 to M7 | run 33 sign-off |
+| static IR drop per rail | 2.5% | 1.31% (9.2 mV) on the worse rail with the specification's macro powers (estimate: typical-only SRAM views) | run 33 sign-off |
+| slew and capacitance | 320 ps | met at every corner (sign-off `electrical`, 13 of 13 items) | run 33 sign-off |
+| slew at every clock pin, typical corner | 60 ps | met, 36.0 ps at most | run 33 sign-off |
+| clock skew and insertion (the specification's own targets) | core 60 ps skew, 300 ps insertion; fabric 80 ps skew | not met: core 119.7 ps at SS, 87.8 ps at FF, 378.1 ps, with the latest registers in the tunnel table's and the register file's sections (best: 72.0 ps, 56.8 ps and 360.1 ps in run 27); fabric 85.5 ps at SS, 73.2 ps at FF | run 33, `scripts/check_clock_tree.tcl` |
+| SLVT share | 28% of cells | 4.3% of 69,008 cells | run 33, `scripts/slvt_share.py` |
+| idle power / full load | 15% | 3.3% (1.405 of 42.013 mW, standard cells, SS) | run 33, `scripts/idle_power.sh` |
+| core flops behind clock gates | 90% | 99.3% (15,283 of 15,386) | run 33, `scripts/gated_share.py` |
+| three manufacturability rules after the last ECO | held | padding and reserved tracks held; trunk layers not met: 17 clock trunk segments below M6 more than 2 um from a pin (30.4 um, against 9,205 um on M6 and M7). All three held on run 31's final layout of the previous RTL, which had router shorts and was not signed off | run 33, `scripts/check_rules.tcl` |
+| DRC, LVS, routing | clean | kit DRC and LVS clean; the sign-off's router check and trace of shorts and opens clean on the final layout. The hold ECO's own end-of-route report lists 9 markers in three places, which that check does not find | run 33 sign-off and hold ECO |
+| no control output unknown after reset | met | met in Icarus from an all-unknown start | run 33, `scripts/reset_x_check.sh` |
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -100,35 +87,32 @@ failing test.
 Closed on the current RTL: the bench (every run, including the refused
 accesses cut by a core reset), coverage (714 of 720 lines, 280 of 283
 branches), mutants (27 of 30 and 19 of 20 in control logic), the packet
-rate and latency, the outline, the floorplan and scan checks and `signoff
-run --early` on run 32's placed database. CI passed 15 of 15 steps through
-`.ci/run` in a clean clone of cc02546 in 36.6 minutes, while run 32's
-detailed route shared the machine. The commits after it change only
-documents and run records.
+rate and latency, the outline, the floorplan and scan checks, and `signoff
+run --early` on the placed database. CI passed 15 of 15 steps in 25.8 minutes through `.ci/run`
+in a clean clone of aa0e33e.
 
-Closed on run 29's layout of the previous RTL, and to be shown again on
-run 32: the gate-level runs, equivalence, the RTL comparison, structure,
-crossings, placement, macros, grid, routing, DRC, LVS, power and static IR
-drop, parasitics, the constraints and exceptions, setup and hold in every
-mode and at every corner, slew and capacitance, the clock-pin slew, the port
-budgets, the port registers of both clocks, the SLVT and gated shares, idle
-power, scan shift and the four-state reset check.
+Closed on run 33's layout of the current RTL: every check of `signoff` (gate-level runs, equivalence, the RTL comparison, structure, crossings, placement, macros, grid, routing, DRC, LVS, power and static IR drop, parasitics, constraints and exceptions, setup and hold in both modes at every corner, slew and capacitance, clock-pin slew, port budgets and port registers), and
+of the project's own checks the SLVT and gated shares, idle power, scan
+shift, the four-state reset check, the floorplan checks and the damaged-input
+runs of the own checks.
 
 Open (the clock tree and trunk-layer misses stand in `signoff/pending` with
 their figures):
 
-- Sign-off of the current RTL. Run 32 had not reached it when this commit
-  was made, so the whole `signoff run`, the `scan_en` budget in shift mode
-  and the project's own checks have not run on a layout of 99881a2.
-- The ECO routes cover the whole block. In run 32 the router's first two
-  iterations took about 13 minutes each in every ECO route, however few
-  nets were touched, so each route costs about half an hour and the hold
-  ECO's passes decide how long `make signoff` takes. In run 32 the hold
-  ECO's two combined passes left the same nine violations as the route
-  before them (a short at a new slew buffer on M2, a short against an
-  obstruction and end-of-line spacing on M5), so routing the same nets
-  again did not move them, and the trunk nets, whose guides already lay on
-  M6 and M7, kept 15 and then 18 segments on M5 beside their fences.
+- The ECO routes cover the whole block. The router's first two iterations
+  take about 13 minutes each in every ECO route, however few nets are
+  touched, so each route costs about half an hour, and run 33's hold ECO
+  took 91 minutes for its three routes.
+- The hold ECO's passes do not clear what its first route leaves. Its
+  first route in runs 32 and 33 ended at 9 router violations in three
+  places, and neither two more routes of the same nets (run 32) nor two
+  passes that moved the cells at the markers by two sites and routed their
+  nets again (run 33) changed them. The sign-off's router check, run
+  afresh on the final layout, finds none of them, and why the
+  end-of-route report holds them was not read. A trial that also routed
+  again the 260 signal nets beside the trunk segments ended at 1 marker
+  and 12 segments, but missed setup by 0.6 ps and hold by 2.2 ps on its
+  own extraction and was not taken (`runs/33-hold-eco-moves.rst`).
 - Each reset synchronizer asserts at once, so a reset pin that falls within
   the setup time of the clock edge that would load a register without a
   reset (DATA0-DATA7, the crossing's payloads) can leave part of its bits
@@ -157,23 +141,21 @@ their figures):
   the Prim-Dijkstra weight at 1.0 on the trunk nets only moved that to
   354.7 ps. Every routed tree has missed the insertion target, in three
   different structures (runs 24, 25 and 27), and the skew target in runs
-  24, 25, 27 and 29. The fabric tree meets its 80 ps (48.6 ps in run 25, 75.8 ps in
-  run 29).
-- Clock trunk layers: 20 trunk segments below M6 more than 2 um from a pin
-  in run 29, the latest signed-off layout, against 60 in run 27 and 63 in
-  runs 25 and 26. What the detailed route leaves are links of a few um
-  between two buffers of one trunk net and steps to M5 where M7 is taken
-  or a reserved M6 track lies between two M6 tracks of the trunk. The
-  hold ECO's repair (run 31) moves the leaf buffer of each such link
-  beside its driver and routes the other nets again with their lower
-  layer obstructed beside the old segment, and it took the count to 0,
-  but it left router shorts on the clock nets it had routed (see the
-  status above). The current hold ECO also routes those clock nets again,
-  together with the signal nets at markers, and runs in run 32.
-- The hold ECO moves a cell off a router marker that two reroutes left and
-  routes its nets again. It cleared run 27's last marker in a trial on
-  that database, and in run 29 the reroutes alone ended at 0 markers, so
-  the step has not yet run inside a full pass.
+  24, 25, 27 and 29. Run 33, the first tree of the current RTL, read
+  119.7 ps at SS, 87.8 ps at FF and 378.1 ps, with the tunnel table's
+  section latest (259.0 to 378.1 ps at SS) and the register file's up to
+  369.4 ps. The fabric tree met its 80 ps in runs 25 and 29 (48.6 ps and
+  75.8 ps) and misses it at SS in run 33 (85.5 ps).
+- Clock trunk layers: 17 trunk segments below M6 more than 2 um from a pin
+  in run 33, and 20 in run 29. What the detailed route leaves are links of
+  a few um between two buffers of one trunk net and steps to M5 where M7
+  is taken or a reserved M6 track lies between two M6 tracks of the trunk.
+  The hold ECO's repair moves the leaf buffer of each such link beside its
+  driver and routes the other nets again with their lower layer obstructed
+  beside the old segment. It took run 31's 20 segments to 0 and run 33's
+  35 to 17. Where run 32's longest segment lay, 22.9 um of M5 in the
+  channel between way 1's high halves, every free M7 track carries way 1's
+  read data on its way north.
 - The first ECO still puts a BUFx4 beside a root gate whose output slew is
   over 150 ps, and it would time that gate's net without its wire, because
   the routed SPEF names the gate as the net's driver. In run 24 its repair
@@ -234,6 +216,7 @@ make handoff    # GDS, LEF abstract, netlists, SPEF, SDC and Liberty per corner
 make signoff    # everything above, the whole signoff run and the own checks
                 # (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
 make bench      # testbench runs through signoff
+make scan-enable-report  # worst scan_en paths in shift mode on the final layout
 make ci         # the CI steps; the test command of this repository
 ```
 
@@ -255,4 +238,5 @@ the hand-off views 8. In run 32, alone on the machine apart from one CI
 run, synthesis took 1.3 minutes, floorplan and grid 2.8, placement 15.8,
 the tree stage 7.7, global route 32.9, detailed route 79.3 and the
 extraction and first ECO 55, and each route of the hold ECO about half an
-hour.
+hour. Run 33's hold ECO took 91 minutes for three routes, fill and GDS 2,
+the hand-off views 12 and the sign-off 42 minutes.
