@@ -1,4 +1,4 @@
-# Rivanna-TTR setup and hold ECO on the extracted wires of the first ECO
+# Rivanna-TTR setup and hold ECO on the extracted wires of the clock ECO
 source flow/setup.tcl
 source flow/rules.tcl
 source flow/repair.tcl
@@ -10,7 +10,7 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 set report_dir $build_dir/reports/eco_hold
 file mkdir $report_dir
 
-read_db $build_dir/6_eco.odb
+read_db $build_dir/6_eco_clock.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_mode_sdc func
@@ -20,8 +20,9 @@ ttr_clock_trunk_layers
 # changes make stale. In run 09 a slew buffer halfway along a long wire
 # took the wire's delay out of a path into an SRAM data pin, which the hold
 # repair still read at the old delay, and the extracted result missed hold
-# by 19.1 ps. This pass repairs hold again on the first ECO's extraction.
-ttr_read_routed_timing $build_dir/reports/eco/6_eco.spef
+# by 19.1 ps. This pass repairs hold again on the extraction of the clock
+# ECO, which also moves the clock arrivals of the branches it splits.
+ttr_read_routed_timing $build_dir/reports/eco_clock/6_eco_clock.spef
 report_wns -digits 1 > $report_dir/wns_before.rpt
 report_tns -digits 1 >> $report_dir/wns_before.rpt
 report_worst_slack -min -digits 1 >> $report_dir/wns_before.rpt
@@ -40,9 +41,9 @@ repair_timing -setup -setup_margin 5 -max_utilization 70
 unset_dont_use [delay_cells]
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 5
 
-# router markers of the first ECO
-set marker_nets [ttr_marker_nets $build_dir/reports/eco/route_drc.rpt]
-puts "[llength $marker_nets] signal nets at the first ECO's router markers"
+# router markers of the clock ECO
+set marker_nets [ttr_marker_nets $build_dir/reports/eco_clock/route_drc.rpt]
+puts "[llength $marker_nets] signal nets at the clock ECO's router markers"
 
 # trunk wire below M6
 # Run 29 left 20 trunk segments below M6 more than 2 um from a pin, links
