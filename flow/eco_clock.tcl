@@ -96,6 +96,8 @@ foreach item $slow_nets {
   }
   place_at_centroid $driver $first
   place_at_centroid $twin $second
+  # The moved driver is legalized with the new cells, not locked in place.
+  dict unset before [$driver getName]
   puts [format "%-52s %5.1f ps, %2d loads over %5.1f um; %s takes %d" [$net getName] $worst \
     [llength $loads] [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}] \
     [$twin getName] [llength $second]]
