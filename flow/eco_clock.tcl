@@ -105,6 +105,78 @@ foreach item $slow_nets {
 }
 puts "$split clock nets with a load over $slew_limit ps of slew split in two"
 
+# pins a level short
+# The tree builder left the tunnel table's and the input section's trees
+# with leaves at two depths, and the first ECO's leaf copies keep the depth
+# of their leaf. In run 33 the earliest core registers (258.6 to 278.0 ps at
+# the slow corner, against a mean of 307 ps) hung one buffer short of the
+# rest of their section, one of them straight on a branch net. Every
+# register or macro clock pin with fewer tree buffers above it than the
+# deepest pins of its section moves behind that many more, copies of its
+# net's driver placed at the middle of the pins.
+proc clock_levels {} {
+  set block [ord::get_db_block]
+  set levels {}
+  foreach clock {core_clk fabric_clk} {
+    set queue [list [list [[$block findBTerm $clock] getNet] $clock 0]]
+    while {[llength $queue]} {
+      set queue [lassign $queue entry]
+      lassign $entry net section depth
+      set pins {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[tree_buffer $inst]} {
+          lappend queue [list [[$inst getFirstOutput] getNet] $section [expr {$depth + 1}]]
+        } elseif {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend queue [list [[$inst findITerm GCLK] getNet] [$inst getName] 0]
+        } else {
+          lappend pins $iterm
+        }
+      }
+      if {[llength $pins]} {
+        dict lappend levels $section [list $net $depth $pins]
+      }
+    }
+  }
+  return $levels
+}
+
+set added 0
+dict for {section nets} [clock_levels] {
+  set deepest [tcl::mathfunc::max {*}[lmap item $nets {lindex $item 1}]]
+  foreach item $nets {
+    lassign $item net depth pins
+    if {$depth == $deepest} {
+      continue
+    }
+    if {[$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set master [[[$net getFirstOutput] getInst] getMaster]
+    set input $net
+    for {set level $depth} {$level < $deepest} {incr level} {
+      set stage [odb::dbInst_create $block $master eco_clock_level_$added]
+      set output [odb::dbNet_create $block eco_clock_level_net_$added]
+      $output setSigType CLOCK
+      [$stage findITerm A] connect $input
+      [$stage findITerm Y] connect $output
+      place_at_centroid $stage $pins
+      set input $output
+      incr added
+    }
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    lappend slow_nets [list $net {} 0]
+    puts [format "%-52s %2d pins at depth %d of %d in %s" [$net getName] [llength $pins] $depth $deepest $section]
+  }
+}
+puts "$added buffers added in front of clock pins a level short"
+
 # The split nets and the first ECO's router markers go into the same route.
 set marker_nets [ttr_marker_nets $build_dir/reports/eco/route_drc.rpt]
 puts "[llength $marker_nets] signal nets at the first ECO's router markers"
