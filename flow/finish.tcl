@@ -7,7 +7,7 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 set report_dir $build_dir/reports/finish
 file mkdir $report_dir
 
-read_db $build_dir/6_eco_hold.odb
+read_db $build_dir/6_eco_slew.odb
 set block [ord::get_db_block]
 puts "[ttr_clear_supply_sides] obstructions beside supply wires removed"
 
