@@ -38,7 +38,8 @@ Runs
    * - ``malformed``
      - every framing case, short packets, the short frame after a hitting
        packet with stale bytes left on the bus, truncation at each layer,
-       every exception cause and the priority where two apply, dropped beats
+       every exception cause and the priority where two apply, options that
+       overrun Opt Len by one and by two words, dropped beats
    * - ``tables`` (two seeds)
      - class and tunnel writes and reads in traffic, class writes at full rate
        with full-depth packets (one two-cycle slot each), an insert in a gap
@@ -154,12 +155,20 @@ they survive because they are equivalent, not because no test gets there.
        specification, it catches this mutant as a read turned into a write.
        At 8 ns and above it cannot.
 
-The overrun flag of walk stage 1 (``ttr_walk_stage.sv:55`` stuck at 0) was
-caught only by chance before, when random bytes after a broken option list
-happened to bring the words left back to zero. ``malformed`` now sends an
-option that overruns Opt Len at each walk position but the last, followed by
-a 29-word option that does exactly that, and it catches the mutant every
-time. The register-read strobe (``ttr_core_access.sv:114``), a survivor of
+A walk stage's overrun check shows at the ports only when the walk carries
+on past the end of Opt Len and still ends with no words left, because any
+other walk past the end fails on the words it finds there. ``malformed``
+therefore sends, at each walk position but the last, an option that overruns
+Opt Len by one word (its length field equals the words left, the edge of the
+compare) and one that overruns it by two. Each is followed by an option past
+the end that is 31 or 30 words long, which brings the words left of a stage
+that took the overrunning option back to exactly zero. With the overrun flag
+of ``ttr_walk_stage.sv:55`` stuck at 0, or its compare changed from ``>=`` to
+``>``, the descriptors of these packets come out as hits instead of OPTIONS
+exceptions. Each fault was run on a copy of the RTL with the ``malformed``
+run. The flag stuck at 0 failed all six cases, and the ``>`` compare failed
+the three one-word cases (``WALK_DEPTH`` is 4, so positions 1 to 3).
+The register-read strobe (``ttr_core_access.sv:114``), a survivor of
 the previous draw, is not drawn now. It changes only when the shared
 high-word capture loads, and every high word stays zero until a counter
 passes 2^32 events, far beyond any run of the bench.

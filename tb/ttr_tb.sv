@@ -1640,19 +1640,23 @@ module ttr_tb;
     builder.opt_len = 3;
     send_case(builder, 200, 0, KIND_EXCEPTION, CAUSE_OPTIONS, "unknown critical before a broken option");
 
-    // An option that overruns Opt Len by two words at each walk position but the last, followed
-    // by a 29-word option past the end. A stage that took the first one anyway would count its words
-    // left down through zero and the long one would bring them back to exactly zero.
-    for (int position = 0; position < WALK_DEPTH - 1; position++) begin
-      builder = traffic.case_builder(plain);
-      for (int i = 0; i < position; i++)
-        builder.add_option(traffic.neutral_option(0));
-      builder.add_option(traffic.neutral_option(3));
-      builder.add_option(traffic.neutral_option(29));
-      builder.opt_len = position + 2;
-      send_case(builder, 300, 0, KIND_EXCEPTION, CAUSE_OPTIONS,
-                $sformatf("option %0d overrunning Opt Len, a long option after it", position + 1));
-    end
+    // An option that overruns Opt Len by one or two words at each walk position but the last,
+    // followed by an option past the end that is 32 words long less the overrun. A stage that took
+    // the first one anyway would count its words left down through zero and the long one would
+    // bring them back to exactly zero. With a one-word overrun the option's length field equals
+    // the words left, which is the edge of the overrun compare.
+    for (int overrun = 1; overrun <= 2; overrun++)
+      for (int position = 0; position < WALK_DEPTH - 1; position++) begin
+        builder = traffic.case_builder(plain);
+        for (int i = 0; i < position; i++)
+          builder.add_option(traffic.neutral_option(0));
+        builder.add_option(traffic.neutral_option(1 + overrun));
+        builder.add_option(traffic.neutral_option(31 - overrun));
+        builder.opt_len = position + 2;
+        send_case(builder, 300, 0, KIND_EXCEPTION, CAUSE_OPTIONS,
+                  $sformatf("option %0d overrunning Opt Len by %0d words, a long option after it",
+                            position + 1, overrun));
+      end
 
     // The last option in word 20 from g = 42, walked by each stage after the first. The word after
     // it holds bytes 126 to 129, so a zero-length key option there hits with zero metadata whatever
