@@ -82,7 +82,7 @@ accesses cut by a core reset), coverage (714 of 720 lines, 280 of 283
 branches), mutants (27 of 30 and 19 of 20 in control logic), the packet
 rate and latency, the outline, the floorplan and scan checks, and `signoff
 run --early` on the placed database. CI passed 15 of 15 steps with `make ci` in a clean clone of
-bc03ca4.
+89a22f5.
 
 Closed on run 36's layout: the sign-off in both modes (setup, hold,
 port registers, slew and capacitance, IR drop, DRC, LVS and routing), the
